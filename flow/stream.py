@@ -37,5 +37,9 @@ for name in empty:
 if missing:
     raise RuntimeError(f"stream: {len(missing)} cells have no layout, such as {missing[:5]}")
 
-result.write(out)
+# no time stamps, so that an unchanged layout streams to the same bytes
+save_options = pya.SaveLayoutOptions()
+save_options.set_format_from_filename(out)
+save_options.gds2_write_timestamps = False
+result.write(out, save_options)
 print(f"stream: wrote {out} with {result.cells()} cells")
