@@ -85,6 +85,34 @@ proc read_constraints {} {
   }
 }
 
+# the hub and column channels of the tile block and their crossing, in um, from the tiles' boxes
+proc tile_block_channels {} {
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set x_edges {}
+  set y_edges {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::tile_master} {
+      set box [$inst getBBox]
+      lappend x_edges [expr {[$box xMin] / $dbu}] [expr {[$box xMax] / $dbu}]
+      lappend y_edges [expr {[$box yMin] / $dbu}] [expr {[$box yMax] / $dbu}]
+    }
+  }
+  lassign [lsort -unique -real $x_edges] west west_inner east_inner east
+  lassign [lsort -unique -real $y_edges] south south_inner north_inner north
+  dict create \
+    hub [list $west $south_inner $east $north_inner] \
+    column [list $west_inner $south $east_inner $north] \
+    crossing [list $west_inner $south_inner $east_inner $north_inner]
+}
+
+# global routing capacity of each layer, left to the detailed router's pin access and vias
+proc set_route_adjustments {} {
+  foreach {layer adjustment} $::route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+
 proc load_stage {name} {
   read_db $::build_dir/$name.odb
   read_constraints

@@ -137,6 +137,18 @@ if {![info exists tile_master]} {
   }
   place_macro -macro_name [$finder getName] -location [list $finder_x $finder_y] -orientation R0 -exact
   $finder setPlacementStatus FIRM
+
+  # Every wire between the tile rows and the tile columns meets the others where the channels
+  # cross, so global placement puts no cell there or within the margin around it. The blockage is
+  # soft, as the taps of the rows stay, and legalization may still use it.
+  if {[info exists crossing_keepout]} {
+    set dbu [$block getDbUnitsPerMicron]
+    lassign [dict get [tile_block_channels] crossing] x0 y0 x1 y1
+    set keepout [odb::dbBlockage_create $block \
+      [expr {round(($x0 - $crossing_keepout) * $dbu)}] [expr {round(($y0 - $crossing_keepout) * $dbu)}] \
+      [expr {round(($x1 + $crossing_keepout) * $dbu)}] [expr {round(($y1 + $crossing_keepout) * $dbu)}]]
+    $keepout setSoft
+  }
 }
 
 # keep-outs: no rows within the halo of a macro, taps along every row that is left

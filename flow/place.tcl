@@ -76,17 +76,14 @@ save_stage 5_place
 # where most wires meet.
 set congestion $report_dir/place_congestion_routes.rpt
 file delete $congestion
+set_route_adjustments
 global_route -allow_congestion -congestion_report_file $congestion
 set dbu [$block getDbUnitsPerMicron]
 set regions [dict create total {}]
 if {[info exists tile_master]} {
-  set tiles [lmap inst [$block getInsts] { expr {[[$inst getMaster] getName] eq $tile_master ? [$inst getBBox] : [continue]} }]
-  set x_edges [lsort -real [concat {*}[lmap box $tiles { list [$box xMin] [$box xMax] }]]]
-  set y_edges [lsort -real [concat {*}[lmap box $tiles { list [$box yMin] [$box yMax] }]]]
-  lassign [lsort -unique -real $x_edges] west west_inner east_inner east
-  lassign [lsort -unique -real $y_edges] south south_inner north_inner north
-  dict set regions hub_channel [list $west $south_inner $east $north_inner]
-  dict set regions column_channel [list $west_inner $south $east_inner $north]
+  dict for {name box} [tile_block_channels] {
+    dict set regions [expr {$name eq "crossing" ? $name : "${name}_channel"}] [lmap edge $box { expr {$edge * $dbu} }]
+  }
 }
 set overflow [dict map {name box} $regions { expr 0 }]
 if {[file exists $congestion]} {

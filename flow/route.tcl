@@ -8,9 +8,7 @@ read_constraints_after_tree
 
 # Global route. An overflow of the first route is left to the repair's reroute, and detailed
 # routing starts only if none is left after it.
-foreach {layer adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+set_route_adjustments
 global_route -allow_congestion -congestion_report_file $report_dir/route_congestion.rpt -verbose
 
 # repair on the global routes, rerouting only what changed

@@ -33,6 +33,10 @@ set mirror_offset_x 0.216
 set mirror_offset_y 0.032
 set track_pitch_y 0.064
 set macro_halo 1.08
+# Cells at the crossing of the channels left 2,517 routing markers there, and a soft keep-out of 2 um
+# around it brought them to 1,750. Keep-outs of 8 and 16 um pushed the cells into the arms of the
+# channels, whose global routes then overflowed on 525 and 798 gcell edges.
+set crossing_keepout 2.0
 
 # pins
 # Hits enter the west region, results leave east at the hub, where the collector merges the
