@@ -1,5 +1,7 @@
 source flow/common.tcl
 source flow/timing.tcl
+# options of the router's own, which its hook gives
+set detailed_route_options {}
 flow_hook route
 read_fast_libraries
 load_stage 6_cts
@@ -43,7 +45,7 @@ if {$antenna_diode ne ""} {
   global_connect
 }
 
-detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
+detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1 {*}$detailed_route_options
 set antennas [check_antennas -report_file $report_dir/route_antennas.rpt]
 
 # the database and DEF before extraction, which drops the router's patches
