@@ -116,6 +116,41 @@ foreach rect [odb::getRectangles $blocked] {
   odb::dbObstruction_create $block $reserved [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]
 }
 
+# Supply pins on the pin layer are written in pieces that cover each strap exactly. The top's drop
+# analysis draws a block's current at the centre of each pin rectangle, so a whole strap would take a
+# tile's current at mid-span. Only the abstract changes, as the database is never saved here.
+set supply_piece 5.4
+set pin_layer [$tech findLayer $pdn_pin_layer]
+set piece [expr {round($supply_piece * [$block getDbUnitsPerMicron])}]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    set status [$bpin getPlacementStatus]
+    set shapes [lmap box [$bpin getBoxes] { list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]
+    odb::dbBPin_destroy $bpin
+    set pieces [odb::dbBPin_create $bterm]
+    $pieces setPlacementStatus $status
+    foreach shape $shapes {
+      lassign $shape layer x0 y0 x1 y1
+      set horizontal [expr {$x1 - $x0 >= $y1 - $y0}]
+      set start [expr {$horizontal ? $x0 : $y0}]
+      set length [expr {$horizontal ? $x1 - $x0 : $y1 - $y0}]
+      set count [expr {$layer eq $pin_layer ? max(1, round(double($length) / $piece)) : 1}]
+      for {set i 0} {$i < $count} {incr i} {
+        set low [expr {$start + $i * $length / $count}]
+        set high [expr {$start + ($i + 1) * $length / $count}]
+        if {$horizontal} {
+          odb::dbBox_create $pieces $layer $low $y0 $high $y1
+        } else {
+          odb::dbBox_create $pieces $layer $x0 $low $x1 $high
+        }
+      }
+    }
+  }
+}
+
 # The partition's own signal wires are left out, since the blockages above stand for them. Written out,
 # the wire that leaves a pin would read to the top as a blockage lying on the pin.
 foreach net [$block getNets] {

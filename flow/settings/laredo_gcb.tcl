@@ -61,16 +61,20 @@ set clock_layers M4-M7
 # power grid
 # Rails on M1 and M2 and straps on M5 and M6 in the top's own rows, M7 over everything, M8
 # and M9 from the bumps. The partitions' M6 pins meet the M7 straps. The cut pitches keep the
-# M6-M7 and M8-M9 via arrays within the deck's spacing rules.
+# M6-M7 and M8-M9 via arrays within the deck's spacing rules. M8 and M9 are at the layers'
+# widest, and six of their pitches make the bump pitch of 43.2 um, so every pad covers two
+# M9 straps of its net.
 set pdn_pin_layer M9
 set pdn_straps {
   M5 {-width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3}
   M6 {-width 0.288 -spacing 0.096 -pitch 8.64 -offset 1.0}
   M7 {-width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0}
-  M8 {-width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0}
-  M9 {-width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0}
+  M8 {-width 2.0 -spacing 1.6 -pitch 7.2 -offset 4.0}
+  M9 {-width 2.0 -spacing 1.6 -pitch 7.2 -offset 4.0}
 }
 set pdn_connects {{M1 M2} {M2 M5} {M5 M6} {M6 M7 -cut_pitch 0.078} {M7 M8} {M8 M9 -cut_pitch 0.114}}
+# M5 pairs in the column channel, whose rows are fed from them alone
+set channel_pairs 2
 set macro_pdn_straps {}
 set macro_pdn_connects {{M6 M7 -cut_pitch 0.078}}
 
