@@ -226,6 +226,30 @@ dict set changes drc_markers [regexp -all -line {^\s*violation type:} [read $fil
 close $file
 dict set changes antenna_violations [check_antennas -report_file $report_dir/eco_antennas.rpt]
 
+# A repair whose wires leave more markers than the route did is dropped, and the routed database
+# goes on as it was. On the top's clean route, 165 buffers and 101 resized cells left 6,820.
+set file [open $report_dir/route_drc.rpt]
+set route_markers [regexp -all -line {^\s*violation type:} [read $file]]
+close $file
+if {[dict get $changes drc_markers] > $route_markers} {
+  puts "eco: the repairs left [dict get $changes drc_markers] markers against the route's $route_markers, so the routed database is kept"
+  foreach suffix {odb def v spef} {
+    file delete $build_dir/7_eco.$suffix
+    if {[file exists $build_dir/7_route.$suffix]} {
+      file copy $build_dir/7_route.$suffix $build_dir/7_eco.$suffix
+    }
+  }
+  set summary [open $report_dir/eco_summary.txt w]
+  puts $summary $summary_head
+  puts $summary "parasitics_before $parasitics"
+  put_figures $summary before_ $before
+  puts $summary "route_markers $route_markers"
+  put_figures $summary dropped_ $changes
+  puts $summary "repaired 0"
+  close $summary
+  exit
+}
+
 # the database and DEF before extraction, which drops the router's patches
 save_stage 7_eco
 
