@@ -777,6 +777,12 @@ its x is 0.216 um off the 0.432 um grid, and one flipped about its horizontal
 axis lands on the M6 tracks when its y is 0.032 um off the 0.064 um pitch,
 which sets the channel widths.
 
+Every wire between the tile rows and the tile columns passes the square where
+the hub and column channels cross, about 500 nets in each direction
+(runs/route_top_fourth.rst). Global placement keeps its cells 2 um clear of
+that square, by a soft blockage that legalization may still use, so that its
+tracks are left to the wires.
+
 Each tile is one hardened block placed in R0 (``u_tile0``, north-west), MY
 (``u_tile1``, north-east), MX (``u_tile2``, south-west) and R180 (``u_tile3``,
 south-east), so that its hub-facing edge and corner face the centre. Its ten
@@ -837,9 +843,12 @@ from the bump array above the block. The SRAMs' M4 rails take M5 straps at
 half the pitch in the tile and at a quarter of it in the finder, whose bin
 tables are only 6 um high. The top's M5 straps are at 10.8 um, twice the
 partitions' pitch, because every strap crossing a rail takes a via stack that
-closes M3 and M4 tracks in the channels. The IR-drop budget of 3% per rail is shared as 1% inside a
-partition and 2% at the top, with 1.5 mW for each two-port and 2.0 mW for each
-single-port macro.
+closes M3 and M4 tracks in the channels. The column channel's rows are fed
+from the M5 straps inside it alone, so it takes a second pair, placed in the
+middle of the widest stretch without one. M8 and M9 are 2.0 um wide, the
+layers' maximum, at 7.2 um for each net. The IR-drop budget of 3% per rail is
+shared as 1% inside a partition and 2% at the top, with 1.5 mW for each
+two-port and 2.0 mW for each single-port macro.
 
 Routing and repair
 ~~~~~~~~~~~~~~~~~~
@@ -848,7 +857,8 @@ Each level is repaired for slew, capacitance, fanout, setup and hold after
 placement and after the clock tree. On the global routes the partitions are
 repaired again in full. The top only sizes cells there for setup and adds
 hold buffers, because buffers on the global routes fill its channels
-(runs/route_top_third.rst). Detailed routing follows.
+(runs/route_top_third.rst). Detailed routing follows. Where it does not close,
+it starts again while the starts gain, within 30 minutes.
 
 The ECO stage then works on the routed database with the route stage's
 extraction, or with estimates from the global routes where extraction was

@@ -39,3 +39,16 @@ signoff-5,2026-12-25,c9a2b70,gcb_tile,signoff,52.9,0.0,15.1,0,0,3108.8,21295,mak
 signoff-5,2026-12-25,c9a2b70,gcb_finder,signoff,41.2,0.0,17.4,0,0,3511.1,21424,make signoff; SIGNOFF PASS (28 checks); IR 0.80% and 0.85%
 signoff-5,2026-12-25,c9a2b70,laredo_gcb,signoff,-32.0,-68.7,10.4,98,487,4015.5,25293,make signoff; SIGNOFF FAIL: 22 pass; ir 13.86% and 17.88% with the bump map and a stale parasitics row fail; routing 2738 drc 487 in 177 windows lvs 241 shorts slack electrical open; 382 mW
 signoff-6,2026-12-25,add7441,laredo_gcb,signoff,,,,,,,,--only parasitics ir on the build of signoff-5 with signoff/pending brought up to date: parasitics pass; ir open at 13.86% and 17.89%
+trial-6,2026-12-25,23e6b45,laredo_gcb,7_route,,,,57,2517,,,flow as committed on the routed partitions' views; baseline of the crossing trials (runs/route_top_fourth.rst)
+trial-7,2026-12-25,23e6b45,laredo_gcb,7_route,,,,3015,,,,global-routing capacity 0.6 to 0.7 within 6 um of the crossing; stopped on overflow after repair (not kept)
+trial-8,2026-12-25,23e6b45,laredo_gcb,7_route,,,,20,1750,,,soft placement keep-out 2 um around the crossing (kept in 0edd14f)
+trial-9,2026-12-25,23e6b45,laredo_gcb,7_route,,,,2402,,,,keep-out 2 um and the lowered capacity of trial-7; stopped on overflow (not kept)
+trial-10,2026-12-25,23e6b45,laredo_gcb,7_route,,,,525,,,,keep-out 8 um; stopped on overflow (not kept)
+trial-11,2026-12-25,23e6b45,laredo_gcb,7_route,,,,798,,,,keep-out 16 um; stopped on overflow (not kept)
+trial-12,2026-12-25,23e6b45,laredo_gcb,7_route,,,,20,1750,,,trial-8 with the router spreading wires off the tracks; no change (not kept)
+trial-13,2026-12-25,23e6b45,laredo_gcb,7_route,,,,20,1041,,,trial-8 with a detailed-routing time limit of 1500 s; ended on its own after 920 s (kept in 479ce22)
+trial-14,2026-12-25,23e6b45,laredo_gcb,5_place,-96.0,-6304.5,,47147,,,26018,trial-8 with the placement's routability target at 0.8; stopped after placement (not kept)
+route-5,2026-12-25,e353dc5,laredo_gcb,8_finish,-68.7,-4023.6,5.0,10,0,,24605,keep-out time limit and new power grid; detailed routing closed after 19 rounds; 2520 hold buffers; slew over at 162 pins; ECO of 165 buffers and 101 resized cells left 6820 markers and was dropped
+eco-2,2026-12-25,e353dc5,laredo_gcb,7_eco,-58.5,,10.2,,6820,,,ECO on route-5 (estimates after the reroute): slew pins 163 to 7; setup -68.7 to -58.5; markers 0 to 6820; dropped; the same with a time limit of 1800 s also left 6820
+signoff-7,2026-12-25,0edd14f,gcb_tile,signoff,52.9,0.0,15.1,0,0,3108.8,21295,sign-off command on the GDS streamed without time stamps (DEF identical to signoff-5); SIGNOFF PASS (28 checks); later flow changes rebuilt it byte for byte
+signoff-7,2026-12-25,0edd14f,gcb_finder,signoff,41.2,0.0,17.4,0,0,3511.1,21424,sign-off command on the GDS streamed without time stamps (DEF identical to signoff-5); SIGNOFF PASS (28 checks); later flow changes rebuilt it byte for byte
