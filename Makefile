@@ -180,17 +180,19 @@ $(BUILD)/%.odb: $(BUILD)/%.sig
 	  $(ROUTER) -log $(BUILD)/$*.log $(call stage_script,$@)
 
 # hand-off views of each partition, where sign-off's configuration of the top looks for them: a LEF abstract and a
-# Liberty view per corner, each corner in a router session of its own. They are written from the placed partition
-# until it is routed, and say so in their first line.
-VIEW_STAGE := 5_place
+# Liberty view per corner, each corner in a router session of its own. They are written from the routed partition
+# once it exists, else from the placed one, and say so in their first line; VIEW_STAGE picks the stage for all.
+# A make of the top without it once rewrote the routed partitions' views from their placement in mid sign-off.
+VIEW_STAGE ?=
+view_stage_of = $(or $(VIEW_STAGE),$(if $(wildcard $(BUILD)/$1/8_finish.odb),8_finish,5_place))
 VIEW_CORNERS := slow:ss typical:tt fast:ff
 handoff_views = $(BUILD)/$1/$1.lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$1/$1_$(lastword $(subst :, ,$(corner))).lib)
 
 define view_rule
-$(BUILD)/$1/$2.sig: $(BUILD)/$1/$(VIEW_STAGE).odb FORCE
+$(BUILD)/$1/$2.sig: $(BUILD)/$1/$(call view_stage_of,$1).odb FORCE
 	$$(call sign,$$@,$$< $$(call script_inputs,$1,$3))
 $(BUILD)/$1/$2: $(BUILD)/$1/$2.sig
-	DESIGN=$1 BUILD_DIR=$(BUILD)/$1 VIEW_STAGE=$(VIEW_STAGE) $4 \
+	DESIGN=$1 BUILD_DIR=$(BUILD)/$1 VIEW_STAGE=$(call view_stage_of,$1) $4 \
 	  $$(ROUTER) -log $(BUILD)/$1/$2.log $3
 endef
 $(foreach block,$(PARTITIONS),$(eval $(call view_rule,$(block),$(block).lef,flow/abstract.tcl,)) \
