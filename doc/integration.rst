@@ -159,9 +159,12 @@ taking.
 Power
 -----
 
-The block's grid runs from M1 to M9. M8 and M9 carry the top-level straps and
-are fed from the chip's bump array above the block. The partitions have their
-power pins on M6 and are joined by the top's M7 grid. The static IR-drop
+The block's grid runs from M1 to M9. M8 and M9 carry the top-level straps,
+2.0 um wide at 7.2 um for each net, and are fed from the chip's bump array
+above the block: 10 x 5 bumps at 43.2 um with 16 um pads, VDD and VSS
+alternating (the specification, Bump map). A pad must cover the M9 straps of
+its net along its full height. The partitions have their power pins on M6 and
+are joined by the top's M7 grid. The static IR-drop
 budget is 3% per rail, 1% inside a partition and 2% at the top level.
 
 Targets outside sign-off

@@ -879,7 +879,7 @@ it, along the full height of the pad.
 ==============  ======================================================
 item            value
 ==============  ======================================================
-pitch           43.2 um in x and y (two pitches of the M9 straps)
+pitch           43.2 um in x and y (six pitches of a net's M9 straps)
 pad             16 um square
 bumps           10 x 5, 25 VDD and 25 VSS
 first bump      VDD at (12.528, 17.010) um
@@ -890,10 +890,9 @@ feed            points one strap width apart along each strap of the
 The block draws about 380 mW at the typical corner (14.2 mW in the top's own
 cells, 84 mW in each tile and 30 mW in the finder at their own sign-off runs),
 which is 545 mA a rail at 0.7 V, nearly nine tenths of it in the tiles. A net's
-M9 straps repeat every 21.6 um and a bump feeds only its own net, so the pitch
-is a multiple of 21.6 um, and 43.2 um is the only such pitch in the customary
-flip-chip range of 40 to 50 um. It leaves about 35 mA for each bump over the
-tiles.
+M9 straps repeat every 7.2 um and a bump feeds only its own net, so the pitch
+is a multiple of 7.2 um. 43.2 um lies in the customary flip-chip range of 40 to
+50 um and leaves about 35 mA for each bump over the tiles.
 
 The sign-off takes the feed points as the power sources of VDD and VSS from an
 included file, generated from the top's finished DEF by
@@ -902,28 +901,29 @@ signoff/laredo_gcb.bumps.toml``. The script stops with an error when a bump
 has no strap of its net under its pad or when the DEF has no M9 straps, and it
 must be run again after any change to the M9 straps.
 
-With this map the present grid drops far more than the top's share of 2%. The
-sign-off's solver places a hardened block's current at the centre of each
-rectangle of its supply pins, so a tile's 120 mA enters the top's grid at the
-middle of its thin M6 straps. The M8 and M9 straps (1.6 um at 21.6 um) cannot
-spread 35 mA from a bump, and the column channel holds one M5 pair, east of
-which its cells are fed over the rails alone. On copies of one finished layout,
-with grids edited outside the flow and not checked for DRC, the sign-off's IR
-check gave:
+The first grid, with M8 and M9 straps of 1.6 um at 21.6 um, dropped far more
+than the top's share of 2%. The sign-off's solver places a hardened block's
+current at the centre of each rectangle of its supply pins, so a tile's 120 mA
+entered the top's grid at the middle of its thin M6 straps, the M8 and M9
+straps could not spread 35 mA from a bump, and the column channel held one M5
+pair, east of which its cells were fed over the rails alone. On copies of one
+finished layout, with grids edited outside the flow and not checked for DRC,
+the sign-off's IR check gave:
 
 =================================  =======  =======  ==========================
 grid and partition pins            VDD      VSS      worst place (um)
 =================================  =======  =======  ==========================
-as built: M8 and M9 1.6 um at      13.86%   17.88%   tile centres, (235.7, 154.4)
+first grid: M8 and M9 1.6 um at    13.86%   17.88%   tile centres, (235.7, 154.4)
 21.6 um, pins whole                                  and (235.7, 52.5)
 the same, pins in 5.4 um pieces    4.45%    7.73%    column channel (300.2, 148.0)
 M8 and M9 2.0 um at 10.8 um        2.79%    2.81%    column channel (300.2, 148.0)
 M8 and M9 2.0 um at 7.2 um         1.99%    2.43%    column channel (300.2, 148.0)
-the same, two M5 pairs in the      1.50%    1.75%    hub channel (247.4, 98.8)
-column channel
+the same, two M5 pairs in the      1.48%    1.76%    hub channel (246.8, 101.8)
+column channel                                       and (247.4, 98.8)
 =================================  =======  =======  ==========================
 
-The last row is the planned grid: the abstracts write each M6 supply pin in
-pieces of 5.4 um, the M8 and M9 straps are 2.0 um wide (the layers' maximum) at
-7.2 um for each net, and the column channel takes a second M5 pair. It is not
-yet built by the flow.
+The flow builds the last row: the abstracts write each M6 supply pin in
+pieces of 5.4 um, the M8 and M9 straps are 2.0 um wide at 7.2 um for each
+net, and the column channel takes a second M5 pair. On the top's layout of
+commit e353dc5 the sign-off's IR check gave 1.39% on VDD and 1.46% on VSS
+(runs/signoff_top_second.rst).

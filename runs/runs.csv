@@ -52,3 +52,4 @@ route-5,2026-12-25,e353dc5,laredo_gcb,8_finish,-68.7,-4023.6,5.0,10,0,,24605,kee
 eco-2,2026-12-25,e353dc5,laredo_gcb,7_eco,-58.5,,10.2,,6820,,,ECO on route-5 (estimates after the reroute): slew pins 163 to 7; setup -68.7 to -58.5; markers 0 to 6820; dropped; the same with a time limit of 1800 s also left 6820
 signoff-7,2026-12-25,0edd14f,gcb_tile,signoff,52.9,0.0,15.1,0,0,3108.8,21295,sign-off command on the GDS streamed without time stamps (DEF identical to signoff-5); SIGNOFF PASS (28 checks); later flow changes rebuilt it byte for byte
 signoff-7,2026-12-25,0edd14f,gcb_finder,signoff,41.2,0.0,17.4,0,0,3511.1,21424,sign-off command on the GDS streamed without time stamps (DEF identical to signoff-5); SIGNOFF PASS (28 checks); later flow changes rebuilt it byte for byte
+trial-15,2026-12-25,e353dc5,laredo_gcb,7_route,,,,74,5138,,,route stage with design repair on the global routes and the crosstalk cures off: 353 buffers for slew then 1325 from setup repair and 5817 hold buffers; not judged: it read views rewritten from the placed partitions by mistake (see 4fd931b)
