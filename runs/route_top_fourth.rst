@@ -89,8 +89,13 @@ cells                                       not counted     24,605
 ==========================================  ==============  ============
 
 The two differ in the power grid, in the partitions' supply pins and in the
-placement that followed from them. No run separated which of these closed
-the last markers.
+placement that followed from them. A separate run of the flow of commit
+23e6b45, with neither the keep-out nor the time limit but with the partitions'
+supply pins in pieces, M8 and M9 at 7.2 um and one wider M5 pair (0.216 um) in
+the column channel, also routed with no marker (33 gcell edges over after
+repair). The supply pins and the grid, then, closed most of the last markers,
+and the keep-out and the time limit were not needed for it. That run is one
+run on an older flow, and its IR check gave 1.55% and 1.74%.
 
 The ECO stage then repaired slew and setup with 165 buffers and 101 resized
 cells, and its reroute left 6,820 markers (``eco: cells_added 165,

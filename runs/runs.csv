@@ -54,3 +54,4 @@ signoff-7,2026-12-25,0edd14f,gcb_tile,signoff,52.9,0.0,15.1,0,0,3108.8,21295,sig
 signoff-7,2026-12-25,0edd14f,gcb_finder,signoff,41.2,0.0,17.4,0,0,3511.1,21424,sign-off command on the GDS streamed without time stamps (DEF identical to signoff-5); SIGNOFF PASS (28 checks); later flow changes rebuilt it byte for byte
 trial-15,2026-12-25,e353dc5,laredo_gcb,7_route,,,,74,5138,,,route stage with design repair on the global routes and the crosstalk cures off: 353 buffers for slew then 1325 from setup repair and 5817 hold buffers; not judged: it read views rewritten from the placed partitions by mistake (see 4fd931b)
 signoff-8,2026-12-25,2650616,laredo_gcb,signoff,-26.3,-541.8,8.6,10,0,3948.9,24605,sign-off command on the route of e353dc5 (runs/signoff_top_second.rst); SIGNOFF OPEN: 27 pass; routing drc lvs ir (1.39% and 1.46%) pass; slack (46 endpoints behind res_ready) electrical (slew 70 pins; scan_out[43]) record open; 381.3 mW
+trial-16,2026-12-25,23e6b45,laredo_gcb,7_route,-151.0,,,33,0,,,flow of 23e6b45 with partition supply pins in pieces and M8 M9 at 7.2 um and one 0.216 um M5 pair in the column channel; no keep-out or time limit; routed with 0 markers; its ECO left 10109 markers and was dropped; IR 1.55% and 1.74%
