@@ -657,7 +657,10 @@ every two cycles to all tiles together, so the merged beats never collide, and
 at most one every 6 cycles to one tile. A tile accepts any number of drain
 reads of a record until the drained message for its half.
 
-The collector keeps an output queue of four beats ahead of ``res_data``. A
+The collector keeps an output queue of four beats ahead of ``res_data``, and
+a skid register of one beat between them, which takes the head of the queue
+whenever it is empty, so that ``res_ready`` only selects the port registers'
+next values and the queue follows registers alone. A
 record whose first beat returns while the queue has fewer than two free
 entries is dropped, with every read still on its way, and the collector reads
 again from that record once the queue has room. So a ``res_ready`` stall
@@ -767,6 +770,14 @@ whenever the result port   endpoints from ``res_ready`` through the load enable
 may advance, and           of the 192 output registers, which also waited on
 ``res_valid`` marks an     the queue's count. ``res_ready`` now enables them
 empty queue                alone.
+A skid register between    the top's second sign-off run (commit 2650616)
+the queue and the result   missed setup by 26.3 ps at 46 endpoints from
+port, which the queue      ``res_ready``: the queue's count and read pointer
+feeds whenever it is       still waited on it, three gates behind the port,
+empty                      and ``res_ready`` reached the count 240 um away.
+                           The queue now follows registers alone, and
+                           ``res_ready`` only selects the port registers'
+                           next values. 194 more registers.
 =========================  ==================================================
 
 Figures are those of the placement recorded in runs/ (Placement of all three

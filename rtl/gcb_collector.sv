@@ -190,20 +190,22 @@ module gcb_collector (
   logic [1:0]                    queue_read;
   logic [1:0]                    queue_write;
   logic                          queue_any;
-  logic [2:0]                    count_kept;
-  logic [2:0]                    count_loaded;
   logic                          write;
-  logic                          advance;
-  logic                          load;
+  logic                          pop;
+
+  // A skid register between the queue and the result port takes the head of the queue whenever it
+  // is empty, so that the queue's pointers and count follow registers alone. res_ready arrives
+  // late and only selects the port registers' next values, which are prepared from registers.
+  logic [192:0] skid;
+  logic         skid_valid;
+  logic [192:0] next_beat;
+  logic         advance;
 
   assign write     = accept | second_beat;
   assign queue_any = queue_count != 3'd0;
-
-  // res_ready arrives late, so it only selects between values prepared from registers
-  assign count_kept   = queue_count + {2'b0, write};
-  assign count_loaded = queue_count + {2'b0, write} - 3'd1;
-  assign advance      = res_ready | ~res_valid;
-  assign load         = advance & queue_any;
+  assign pop       = queue_any & ~skid_valid;
+  assign next_beat = skid_valid ? skid : queue[queue_read];
+  assign advance   = res_ready | ~res_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -211,10 +213,9 @@ module gcb_collector (
       queue_write <= 2'd0;
       queue_count <= 3'd0;
     end else begin
-      if (load)
-        queue_read <= queue_read + 2'd1;
+      queue_read  <= queue_read + {1'b0, pop};
       queue_write <= queue_write + {1'b0, write};
-      queue_count <= load ? count_loaded : count_kept;
+      queue_count <= queue_count + {2'b0, write} - {2'b0, pop};
     end
   end
 
@@ -225,30 +226,43 @@ module gcb_collector (
 
   always_ff @(posedge clk) begin
     if (rst_n)
-      beat_lost: assert (!(write && queue_count == 3'(QUEUE_BEATS) && !load));
+      beat_lost: assert (!(write && queue_count == 3'(QUEUE_BEATS) && !pop));
+  end
+
+  // The skid holds a beat only while the port is full and not taken.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !port_rst_n)
+      skid_valid <= 1'b0;
+    else
+      skid_valid <= ~advance & (skid_valid | pop);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!skid_valid)
+      skid <= queue[queue_read];
   end
 
   // result port
   always_ff @(posedge clk) begin
     if (!rst_n || !port_rst_n)
       res_valid <= 1'b0;
-    else if (res_ready || !res_valid)
-      res_valid <= queue_any;
+    else if (advance)
+      res_valid <= skid_valid | queue_any;
   end
 
   // res_last is reset with res_valid, so that no control output is unknown after a reset
   always_ff @(posedge clk) begin
     if (!rst_n || !port_rst_n)
       res_last <= 1'b0;
-    else if (load)
-      res_last <= queue[queue_read][192];
+    else if (advance && (skid_valid || queue_any))
+      res_last <= next_beat[192];
   end
 
-  // The data register follows the head of the queue whenever the port may advance, empty or not, so that
-  // res_ready enables it alone. res_valid marks an empty queue.
+  // The data register follows the next beat whenever the port may advance, empty or not, so that
+  // res_ready enables it alone. res_valid marks an empty port.
   always_ff @(posedge clk) begin
     if (advance)
-      res_data <= queue[queue_read][191:0];
+      res_data <= next_beat[191:0];
   end
 
   // end of each event on the port, with its half for the drained message
