@@ -5,11 +5,17 @@ read_fast_libraries
 load_stage 5_place
 add_fast_scenes
 
-# a buffer of its own ahead of each output port whose net feeds logic too, as at the ends of the scan chains
+# a buffer of its own ahead of each output port whose net feeds logic too, as at the ends of the scan
+# chains, or that a partition drives directly, as the last chain of a tile
 set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {[$bterm getIoType] eq "OUTPUT" && [llength [$net getITerms]] > 1} {
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+    continue
+  }
+  set iterms [$net getITerms]
+  set from_block [expr {[llength $iterms] == 1 && [[[[lindex $iterms 0] getInst] getMaster] isBlock]}]
+  if {[llength $iterms] > 1 || $from_block} {
     insert_buffer -buffer_cell $port_buffer -load_pins [get_ports [$bterm getName]] \
       -buffer_name port_buffer -net_name port_net
   }
