@@ -24,7 +24,7 @@ name = "*"
 input_pct = [0, 65]
 output_pct = [0, 65]
 driver = "BUFx2_ASAP7_75t_R"
-load_ff = 4
+load_ff = 40
 
 [[macro]]
 name = "fakeregfile_128x64"

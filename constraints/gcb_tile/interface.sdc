@@ -15,7 +15,9 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
 if {![info exists ::env(NO_PORT_DRIVERS)]} {
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 }
-set_load 4 [all_outputs]
+# The top routes the tiles' outputs at the hub up to 250 um around the crossing of the channels,
+# 37 fF at SS, where drivers sized for 4 fF broke the slew limit.
+set_load 40 [all_outputs]
 
 # every port is registered inside, and the top's side takes 65% of the period
 source /opt/signoff/sdc.tcl
