@@ -75,6 +75,73 @@ puts "eco: before the repairs"
 put_figures stdout before_ $before
 
 set summary_head "# $design after eco, written by flow/eco.tcl"
+set block [ord::get_db_block]
+
+# Threshold swaps come first: the driver of a net over its slew limit takes the fastest threshold of
+# its own size, which keeps its footprint and every wire. The swaps stand only if they break no hold
+# check, and the placement-changing repairs below then start from them.
+proc slew_drivers {} {
+  set drivers [dict create]
+  foreach scene [sta::scenes] {
+    set text [capture report_check_types -max_slew -violators -scenes [$scene name]]
+    foreach name [regexp -all -inline -line {^\S+(?=\s.*VIOLATED)} $text] {
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        continue
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} {
+        continue
+      }
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        dict set drivers [get_name [get_cells -of_objects $driver]] 1
+      }
+    }
+  }
+  return [dict keys $drivers]
+}
+
+proc fastest_threshold {master} {
+  if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base vt]} {
+    return ""
+  }
+  set faster [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+  return [expr {$faster eq "NULL" ? "" : $faster}]
+}
+
+set swapped {}
+if {[dict get $before slew_violations]} {
+  set hold_before [sta::endpoint_violation_count min]
+  with_held_ports_free $parasitics {
+    foreach name [slew_drivers] {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || [$inst isDoNotTouch]} {
+        continue
+      }
+      set master [$inst getMaster]
+      set faster [fastest_threshold [$master getName]]
+      if {$faster ne ""} {
+        lappend swapped [list $inst $master]
+        $inst swapMaster $faster
+      }
+    }
+  }
+  if {[llength $swapped] && [sta::endpoint_violation_count min] > $hold_before} {
+    puts "eco: threshold swaps on [llength $swapped] drivers broke hold checks and are taken back"
+    foreach pair $swapped {
+      lassign $pair inst master
+      $inst swapMaster $master
+    }
+    set swapped {}
+  }
+  if {[llength $swapped]} {
+    puts "eco: [llength $swapped] slew drivers swapped to the fastest threshold"
+    set before_swaps $before
+    set before [measure $parasitics swapped]
+    put_figures stdout swapped_ $before
+  }
+}
+
 set keep [expr {![violated $before]}]
 if {$keep} {
   puts "eco: nothing is violated, so the routed database is kept as it is"
@@ -98,7 +165,13 @@ if {$keep} {
   set summary [open $report_dir/eco_summary.txt w]
   puts $summary $summary_head
   puts $summary "parasitics_before $parasitics"
-  put_figures $summary before_ $before
+  if {[info exists before_swaps]} {
+    put_figures $summary before_ $before_swaps
+    put_figures $summary swapped_ $before
+  } else {
+    put_figures $summary before_ $before
+  }
+  puts $summary "threshold_swaps [llength $swapped]"
   if {[info exists markers]} {
     puts $summary "route_markers $markers"
   }
@@ -107,8 +180,12 @@ if {$keep} {
   exit
 }
 
+# the swapped database, which a dropped repair falls back to
+if {[llength $swapped]} {
+  save_stage 7_swap
+}
+
 # fillers of an earlier pass
-set block [ord::get_db_block]
 if {[info exists filler_cells]} {
   set fillers [llength [lmap inst [$block getInsts] {
     expr {[[$inst getMaster] getName] in $filler_cells ? $inst : [continue]}
@@ -232,17 +309,23 @@ set file [open $report_dir/route_drc.rpt]
 set route_markers [regexp -all -line {^\s*violation type:} [read $file]]
 close $file
 if {[dict get $changes drc_markers] > $route_markers} {
-  puts "eco: the repairs left [dict get $changes drc_markers] markers against the route's $route_markers, so the routed database is kept"
+  set fallback [expr {[llength $swapped] ? "7_swap" : "7_route"}]
+  puts "eco: the repairs left [dict get $changes drc_markers] markers against the route's $route_markers, so the database $fallback is kept"
   foreach suffix {odb def v spef} {
     file delete $build_dir/7_eco.$suffix
-    if {[file exists $build_dir/7_route.$suffix]} {
-      file copy $build_dir/7_route.$suffix $build_dir/7_eco.$suffix
+    set source $build_dir/$fallback.$suffix
+    if {$suffix eq "spef"} {
+      set source $build_dir/7_route.spef
+    }
+    if {[file exists $source]} {
+      file copy $source $build_dir/7_eco.$suffix
     }
   }
   set summary [open $report_dir/eco_summary.txt w]
   puts $summary $summary_head
   puts $summary "parasitics_before $parasitics"
   put_figures $summary before_ $before
+  puts $summary "threshold_swaps [llength $swapped]"
   puts $summary "route_markers $route_markers"
   put_figures $summary dropped_ $changes
   puts $summary "repaired 0"
