@@ -657,7 +657,7 @@ every two cycles to all tiles together, so the merged beats never collide, and
 at most one every 6 cycles to one tile. A tile accepts any number of drain
 reads of a record until the drained message for its half.
 
-The collector keeps an output queue of four beats ahead of ``res_data``, and
+The collector keeps an output queue of three beats ahead of ``res_data``, and
 a skid register of one beat between them, which takes the head of the queue
 whenever it is empty, so that ``res_ready`` only selects the port registers'
 next values and the queue follows registers alone. A
@@ -777,7 +777,11 @@ feeds whenever it is       still waited on it, three gates behind the port,
 empty                      and ``res_ready`` reached the count 240 um away.
                            The queue now follows registers alone, and
                            ``res_ready`` only selects the port registers'
-                           next values. 194 more registers.
+                           next values.
+The output queue holds     with the skid register, the top's 11 core scan
+three beats, not four      chains grew to 428 flip-flops, over the limit of
+                           420. The queue and the skid hold four beats as the
+                           queue did before, and the chains return to 410.
 =========================  ==================================================
 
 Figures are those of the placement recorded in runs/ (Placement of all three

@@ -24,7 +24,7 @@ module gcb_collector (
 
   import gcb_pkg::*;
 
-  localparam int QUEUE_BEATS = 4;
+  localparam int QUEUE_BEATS = 3;
   localparam int TILE_SPACING = 6;
 
   // a read issued in cycle i shows its first beat in the merge register in cycle i + ARRIVAL + 1
@@ -213,8 +213,10 @@ module gcb_collector (
       queue_write <= 2'd0;
       queue_count <= 3'd0;
     end else begin
-      queue_read  <= queue_read + {1'b0, pop};
-      queue_write <= queue_write + {1'b0, write};
+      if (pop)
+        queue_read <= queue_read == 2'(QUEUE_BEATS - 1) ? 2'd0 : queue_read + 2'd1;
+      if (write)
+        queue_write <= queue_write == 2'(QUEUE_BEATS - 1) ? 2'd0 : queue_write + 2'd1;
       queue_count <= queue_count + {2'b0, write} - {2'b0, pop};
     end
   end
