@@ -79,8 +79,16 @@ set block [ord::get_db_block]
 
 # Threshold swaps come first: the driver of a net over its slew limit takes the fastest threshold of
 # its own size, which keeps its footprint and every wire. The swaps stand only if they break no hold
-# check, and the placement-changing repairs below then start from them.
-proc slew_drivers {} {
+# check, and the placement-changing repairs below then start from them. Where the settings give a
+# swap margin, nets that come within it of the limit are taken too, because sign-off's extraction
+# reads some slews higher than the router's.
+proc slew_drivers {target} {
+  if {$target ne ""} {
+    foreach mode $::modes {
+      set_mode $mode
+      set_max_transition $target [current_design]
+    }
+  }
   set drivers [dict create]
   foreach scene [sta::scenes] {
     set text [capture report_check_types -max_slew -violators -scenes [$scene name]]
@@ -98,6 +106,13 @@ proc slew_drivers {} {
       }
     }
   }
+  if {$target ne ""} {
+    foreach mode $::modes {
+      set_mode $mode
+      set_max_transition 1e6 [current_design]
+    }
+    set_mode [lindex $::modes 0]
+  }
   return [dict keys $drivers]
 }
 
@@ -110,10 +125,14 @@ proc fastest_threshold {master} {
 }
 
 set swapped {}
-if {[dict get $before slew_violations]} {
+set swap_target ""
+if {[info exists eco_swap_margin]} {
+  set swap_target [expr {$slew_limit * (1 - $eco_swap_margin / 100.0)}]
+}
+if {[dict get $before slew_violations] || $swap_target ne ""} {
   set hold_before [sta::endpoint_violation_count min]
   with_held_ports_free $parasitics {
-    foreach name [slew_drivers] {
+    foreach name [slew_drivers $swap_target] {
       set inst [$block findInst $name]
       if {$inst eq "NULL" || [$inst isDoNotTouch]} {
         continue
@@ -144,7 +163,7 @@ if {[dict get $before slew_violations]} {
 
 set keep [expr {![violated $before]}]
 if {$keep} {
-  puts "eco: nothing is violated, so the routed database is kept as it is"
+  puts "eco: nothing is violated, so the routed database is kept, with any threshold swaps"
 } else {
   # An ECO reroutes its changed nets among the others. On the top's database with 2,300 markers
   # left, 140 buffers and 2,204 resized cells raised them to 12,078, so a layout that does not

@@ -105,6 +105,10 @@ set hold_margin 10
 # Sign-off's extraction put one net of the tile 17% above the slew the router's extraction gave
 # (336 ps against a limit of 320), so repair aims 20% below the limit.
 set slew_margin 20
+# Sign-off read 36 pins of the tile at up to 343 ps where the router's extraction gave none over
+# 320, so the ECO stage swaps the drivers of nets within this share of the kit's limit to SLVT.
+set slew_limit 320
+set eco_swap_margin 20
 # Hold at the fast corner read about 10 ps worse once extracted than on the global routes, on the
 # short paths from the input ports, so repair on global routes aims that much further.
 set routed_hold_margin 20

@@ -114,6 +114,9 @@ set fast_macro_libs [list $partition_dir/gcb_tile/gcb_tile_ff.lib $partition_dir
 set setup_margin 10
 set hold_margin 10
 set slew_margin 10
+# the ECO stage swaps the drivers of nets within this share of the kit's slew limit to SLVT
+set slew_limit 320
+set eco_swap_margin 10
 # Setup repair on the global routes may buffer the long nets of the channels, and one such run added
 # 4,525 buffers there and left 2,700 gcell edges over capacity, so at the top it only sizes cells.
 set route_setup_buffering 0
