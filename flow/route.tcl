@@ -21,7 +21,12 @@ if {$route_repair_design} {
   }
 }
 estimate_parasitics -global_routing
-set buffering [expr {[info exists route_setup_buffering] && !$route_setup_buffering ? "-skip_buffering" : ""}]
+# Where the settings bar buffering here, the router's hook may name its own options for a repair by
+# sizing alone, since some of its repair's passes add buffers even with -skip_buffering.
+set buffering {}
+if {[info exists route_setup_buffering] && !$route_setup_buffering} {
+  set buffering [expr {[info exists sizing_only_options] ? $sizing_only_options : "-skip_buffering"}]
+}
 repair_timing -setup -setup_margin $setup_margin {*}$buffering
 repair_timing -hold -hold_margin $routed_hold_margin
 detailed_placement
