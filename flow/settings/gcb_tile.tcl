@@ -109,6 +109,10 @@ set slew_margin 20
 # 320, so the ECO stage swaps the drivers of nets within this share of the kit's limit to SLVT.
 set slew_limit 320
 set eco_swap_margin 20
+# The memory-test enable register is held by case analysis in func and mbist, so the router's timer
+# gives its fanout no slew, where sign-off read 36 pins of it at up to 343 ps. Its case is lifted
+# while the ECO stage picks the drivers to swap.
+set swap_free_pins {mbist_en_q$*/QN}
 # Hold at the fast corner read about 10 ps worse once extracted than on the global routes, on the
 # short paths from the input ports, so repair on global routes aims that much further.
 set routed_hold_margin 20
