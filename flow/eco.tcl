@@ -379,8 +379,52 @@ if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} mes
   set after [measure extracted after]
   set summary [open $report_dir/eco_summary.txt a]
 }
+
+# A repair whose reroute leaves more pins over a limit, more failing endpoints or a worse slack than
+# it started from is dropped too. On the top, 53 buffers and 36 resized cells routed clean but raised
+# the slew violations from 14 to 87, as the rerouted nets detoured.
+proc worse {before after} {
+  dict for {key value} $after {
+    if {![dict exists $before $key]} {
+      continue
+    }
+    set old [dict get $before $key]
+    if {([string match *_violations $key] || [string match *_endpoints $key]) && $value > $old} {
+      return $key
+    }
+    if {[string match *_wns_ps $key] && $value < 0 && $value < $old - 1.0} {
+      return $key
+    }
+  }
+  return ""
+}
+set worse_key [worse $before $after]
+if {$worse_key ne ""} {
+  close $summary
+  set fallback [expr {[llength $swapped] ? "7_swap" : "7_route"}]
+  puts "eco: the repairs left $worse_key at [dict get $after $worse_key] against [dict get $before $worse_key], so the database $fallback is kept"
+  foreach suffix {odb def v spef} {
+    file delete $build_dir/7_eco.$suffix
+    set source [expr {$suffix eq "spef" ? "$build_dir/7_route.spef" : "$build_dir/$fallback.$suffix"}]
+    if {[file exists $source]} {
+      file copy $source $build_dir/7_eco.$suffix
+    }
+  }
+  set summary [open $report_dir/eco_summary.txt w]
+  puts $summary $summary_head
+  puts $summary "parasitics_before $parasitics"
+  put_figures $summary before_ $before
+  puts $summary "threshold_swaps [llength $swapped]"
+  put_figures $summary dropped_ $changes
+  put_figures $summary dropped_after_ $after
+  puts $summary "repaired 0"
+  close $summary
+  exit
+}
+
 puts $summary "parasitics_before $parasitics"
 put_figures $summary before_ $before
+puts $summary "threshold_swaps [llength $swapped]"
 put_figures $summary after_ $after
 puts $summary "repaired 1"
 put_figures $summary "" $changes
