@@ -194,6 +194,7 @@ module laredo_gcb_tb;
   bit file_check;
   beat_t file_beats[$];
   bit file_last[$];
+  string file_case[$];
 
   function automatic int new_generation(input table_t weights);
     generation_table.push_back(weights);
@@ -306,14 +307,16 @@ module laredo_gcb_tb;
 
     if (file_check) begin
       if (file_beats.size() == 0) begin
-        fail($sformatf("beat %h beyond the reference case's beats", data));
+        fail($sformatf("beat %h beyond the reference cases' beats", data));
       end else begin
         beat_t want;
         bit want_last;
+        string name;
         want = file_beats.pop_front();
         want_last = file_last.pop_front();
+        name = file_case.pop_front();
         if (data !== want || last !== want_last)
-          fail($sformatf("reference case beat: expected %h last %0d, seen %h last %0d", want, want_last, data, last));
+          fail($sformatf("case %s beat: expected %h last %0d, seen %h last %0d", name, want, want_last, data, last));
       end
     end
 
@@ -542,9 +545,13 @@ module laredo_gcb_tb;
   end
 
   // register port driver, four-phase
-  event reg_request_raised;
+  //
+  // The request changes on a falling edge of reg_clk and the acknowledge is sampled on the falling edges,
+  // half a cycle after the port loads it. An access that follows another at once raises its request at the
+  // falling edge that showed the acknowledge low.
   real reg_request_time;
   real reg_ack_time;
+  real reg_port_free;
   longint reg_request_hits;
   longint reg_request_beats;
 
@@ -555,7 +562,8 @@ module laredo_gcb_tb;
     kind = "read";
     if (write)
       kind = "write";
-    @(negedge reg_clk);
+    if ($realtime != reg_port_free)
+      @(negedge reg_clk);
     reg_write = write;
     reg_addr = addr;
     reg_wdata = wdata;
@@ -563,27 +571,32 @@ module laredo_gcb_tb;
     reg_request_time = $realtime;
     reg_request_hits = hits_total;
     reg_request_beats = beats_total;
-    -> reg_request_raised;
 
     waited = 0;
     do begin
-      @(posedge reg_clk);
+      @(negedge reg_clk);
       waited++;
     end while (reg_ack !== 1'b1 && waited < 500);
     if (reg_ack !== 1'b1)
       fail($sformatf("no reg_ack for %s of 0x%02h", kind, addr));
     rdata = reg_rdata;
-    reg_ack_time = $realtime;
+    // the rising edge that loaded reg_ack
+    reg_ack_time = $realtime - REG_PERIOD / 2.0;
 
-    @(negedge reg_clk);
     reg_req = 1'b0;
     waited = 0;
     do begin
-      @(posedge reg_clk);
+      @(negedge reg_clk);
       waited++;
     end while (reg_ack !== 1'b0 && waited < 500);
     if (reg_ack !== 1'b0)
       fail($sformatf("reg_ack stuck high after %s of 0x%02h", kind, addr));
+    reg_port_free = $realtime;
+  endtask
+
+  // a level, not an event, because the request can rise in the time step in which the caller forks
+  task automatic wait_request();
+    wait (reg_req === 1'b1);
   endtask
 
   task automatic reg_write_word(input logic [7:0] addr, input logic [31:0] data);
@@ -659,10 +672,15 @@ module laredo_gcb_tb;
     reg_write_word(CONTROL, 32'h1);
   endtask
 
-  task automatic commit_table(input table_t weights);
-    write_shadow(weights);
+  // the shadow registers as they stand
+  task automatic commit_shadow();
     request_commit();
     wait_commit_taken();
+  endtask
+
+  task automatic commit_table(input table_t weights);
+    write_shadow(weights);
+    commit_shadow();
   endtask
 
   // traffic
@@ -829,10 +847,12 @@ module laredo_gcb_tb;
     edges_expected = '{0, 0, 0, 0};
   endtask
 
-  // memory test: returns the status word, and checks that the block stays closed while it runs
-  longint mbist_last_cycles;
+  // Memory test: returns the status word, and checks that the block stays closed while it runs. With
+  // groups_set the caller has written MBIST_GROUPS already. With restart a second start is written once the
+  // test reads busy, and must have no effect.
 
-  task automatic run_mbist(input logic [4:0] groups, output logic [31:0] status);
+  task automatic run_mbist(input logic [4:0] groups, output logic [31:0] status, input bit groups_set = 1'b0,
+                           input bit restart = 1'b0);
     logic [31:0] data;
     longint begun_hits;
     longint begun_beats;
@@ -844,7 +864,8 @@ module laredo_gcb_tb;
     longint start_cycle;
     longint start_hits;
 
-    reg_write_word(MBIST_GROUPS, {27'd0, groups});
+    if (!groups_set)
+      reg_write_word(MBIST_GROUPS, {27'd0, groups});
     mbist_zero_allowed = 1'b1;
     start_cycle = cycle;
     start_hits = hits_total;
@@ -887,6 +908,10 @@ module laredo_gcb_tb;
         busy_seen = 1'b1;
         busy_hits = reg_request_hits;
         busy_beats = reg_request_beats;
+        if (restart) begin
+          reg_write_word(CONTROL, 32'h2);
+          restart = 1'b0;
+        end
       end
     end while (data[0] !== 1'b1 && polls < 5000);
     status = data;
@@ -899,13 +924,6 @@ module laredo_gcb_tb;
     if (busy_seen && (busy_hits != begun_hits || busy_beats != begun_beats))
       fail($sformatf("%0d hits and %0d beats passed the ports during the memory test",
                      busy_hits - begun_hits, busy_beats - begun_beats));
-    reg_read_word(MBIST_CYCLES, data);
-    mbist_last_cycles = longint'(data);
-  endtask
-
-  task automatic read_signatures(output logic [31:0] signatures[5]);
-    for (int g = 0; g < 5; g++)
-      reg_read_word(MBIST_SIG0 + 8'(g), signatures[g]);
   endtask
 
   // instance path suffix of each macro, in macro index order
@@ -970,31 +988,45 @@ module laredo_gcb_tb;
   endtask
 
   // A group cannot finish in fewer cycles than its deepest macro's 20 operations per word.
-  function automatic void check_mbist_cycles(input logic [4:0] groups, input string what);
+  longint mbist_last_cycles;
+
+  task automatic check_mbist_cycles(input logic [4:0] groups, input string what);
+    logic [31:0] data;
     longint least;
+    reg_read_word(MBIST_CYCLES, data);
+    mbist_last_cycles = longint'(data);
     least = 0;
     for (int g = 0; g < 5; g++)
       if (groups[g])
         least += 20 * group_words(g);
     if (mbist_last_cycles < least || mbist_last_cycles >= 40000)
       fail($sformatf("%s: MBIST_CYCLES %0d, expected at least %0d and under 40000", what, mbist_last_cycles, least));
-  endfunction
+  endtask
 
-  // one stuck bit in each macro in turn, with only its group enabled
+  // One stuck bit in each macro in turn, with only its group enabled. The mask is written and the length of the
+  // test checked once for each group, because a fault changes neither.
   task automatic run_fault_sweep();
     logic [31:0] status;
     string what;
     int group;
+    bit first;
     for (int index = 0; index < MACROS; index++) begin
       group = macro_group(index);
+      first = index == 0 || group != macro_group(index - 1);
       what = $sformatf("sweep, %s bit %0d stuck at %0d", macro_path(index), sweep_bit(index), sweep_value(index));
+      if (first)
+        reg_write_word(MBIST_GROUPS, 32'(1 << group));
       plant_fault(index, sweep_bit(index), sweep_value(index));
-      run_mbist(5'(1 << group), status);
+      run_mbist(5'(1 << group), status, 1'b1);
       clear_fault();
       check_mbist_fault(status, index, what);
       check_signatures(5'(1 << group), group, SWEEP_SIGNATURE[index], what);
-      check_mbist_cycles(5'(1 << group), what);
-      note($sformatf("%s: macro %0d, MBIST_CYCLES %0d", what, index, mbist_last_cycles));
+      if (first) begin
+        check_mbist_cycles(5'(1 << group), what);
+        note($sformatf("%s: macro %0d, MBIST_CYCLES %0d", what, index, mbist_last_cycles));
+      end else begin
+        note($sformatf("%s: macro %0d", what, index));
+      end
     end
   endtask
 
@@ -1008,6 +1040,12 @@ module laredo_gcb_tb;
     perf_clear();
     ready_percent = 100;
     res_last_cycles = {};
+
+    // The crossbar breaks ties by a turn that steps every cycle from reset, and both figures move with its
+    // phase when the hits start (607 to 609 cycles, 0.841 to 0.845 edges a cycle). The hits start at one
+    // fixed phase, so that the figures do not depend on the length of the register accesses before them.
+    while (cycle % 6 != 4)
+      @(posedge clk);
 
     for (int k = 0; k < 6; k++)
       uniform_event(256, 0, 0);
@@ -1065,16 +1103,15 @@ module laredo_gcb_tb;
 
   task automatic run_mbist_test();
     logic [31:0] status;
-    logic [31:0] first[5];
-    logic [31:0] second[5];
     logic [31:0] data;
     logic [4:0] others;
     table_t weights;
     longint full_cycles;
 
+    // both tables hold the same weights, and the shadow registers keep them through the tests
     weights = random_table(-128, 127);
     commit_table(weights);
-    commit_table(weights);
+    commit_shadow();
     ready_percent = 100;
     uniform_event(40, 0, 0);
     uniform_event(9, 0, 0);
@@ -1083,52 +1120,28 @@ module laredo_gcb_tb;
     reg_expect(MBIST_GROUPS, 32'h1F, "group mask after reset");
     run_mbist(5'h1F, status);
     check_mbist_pass(status, "first test", 1'b1);
-    full_cycles = mbist_last_cycles;
     check_mbist_cycles(5'h1F, "first test");
+    full_cycles = mbist_last_cycles;
     check_signatures(5'h1F, -1, '0, "first test");
-    read_signatures(first);
     $display("FIGURE mbist_cycles %0d", full_cycles);
 
-    // a second start during the test is ignored
-    reg_write_word(MBIST_GROUPS, 32'h1F);
-    reg_write_word(CONTROL, 32'h2);
-    wait_cycles(2000);
-    reg_read_word(STATUS, data);
-    if (data[2] !== 1'b1)
-      fail($sformatf("STATUS %h two thousand cycles after the second start", data));
-    reg_write_word(CONTROL, 32'h2);
-    begin
-      int polls;
-      polls = 0;
-      do begin
-        reg_read_word(STATUS, data);
-        polls++;
-      end while (data[0] !== 1'b1 && polls < 5000);
-    end
-    status = data;
-    check_mbist_pass(status, "second test", 1'b1);
-    read_signatures(second);
-    for (int g = 0; g < 5; g++)
-      if (first[g] !== second[g])
-        fail($sformatf("MBIST_SIG%0d %h, then %h", g, first[g], second[g]));
-    wait_cycles(1000);
-    reg_read_word(STATUS, data);
-    if (data[2] !== 1'b0 || data[0] !== 1'b1)
-      fail($sformatf("STATUS %h: the start written during the test ran", data));
-
     // traffic between tests
-    commit_table(weights);
+    commit_shadow();
     uniform_event(256, 0, 0);
     wait_idle(10000);
 
-    // planted fault: its group's signature as the model gives it, the others fault-free
+    // Planted fault: its group's signature as the model gives it, the others fault-free, so the same as in the
+    // first test. A second start written during the test is ignored.
     plant_fault(FAULT_INDEX, FAULT_BIT, 1'b1);
     note($sformatf("fault planted in %s bit %0d", macro_path(FAULT_INDEX), FAULT_BIT));
-    run_mbist(5'h1F, status);
+    run_mbist(5'h1F, status, 1'b0, 1'b1);
     clear_fault();
     check_mbist_fault(status, FAULT_INDEX, "planted fault");
     check_signatures(5'h1F, macro_group(FAULT_INDEX), FAULT_SIGNATURE, "planted fault");
     check_mbist_cycles(5'h1F, "planted fault");
+    reg_read_word(STATUS, data);
+    if (data[2] !== 1'b0 || data[0] !== 1'b1)
+      fail($sformatf("STATUS %h: the start written during the test ran", data));
 
     // the fault's group left out
     others = 5'h1F & ~(5'h1 << macro_group(FAULT_INDEX));
@@ -1142,7 +1155,7 @@ module laredo_gcb_tb;
 
     // traffic again
     uniform_event(100, 0, 0);
-    wait_idle(10000);
+    wait_sent(10000);
     commit_table(random_table(-128, 127));
     mbist_zero_allowed = 1'b0;
     uniform_event(256, 1, 0);
@@ -1161,7 +1174,7 @@ module laredo_gcb_tb;
     commit_table(random_table(1, 127));
     foreach (sizes[k])
       uniform_event(sizes[k], 1, 0);
-    wait_idle(10000);
+    wait_sent(10000);
 
     commit_table(random_table(-128, 127));
     foreach (sizes[k])
@@ -1403,6 +1416,12 @@ module laredo_gcb_tb;
     check_event_count("one bank");
   endtask
 
+  // The core lets go of a request once the request, dropped half a reg_clk cycle after reg_ack rose, has
+  // passed its synchronizer. A reset that falls later meets no part of the access, so a sweep stops there.
+  function automatic bit reset_after_access();
+    return core_reset_fall > reg_ack_time + REG_PERIOD + 8.0 * clk_period;
+  endfunction
+
   // An access that met a core reset must show the state before the reset when its timing proves the
   // core took it before the reset acted, and the state after when it proves later. The port registers
   // the request half a reg_clk period after it rises and the core synchronizes it in two flip-flops.
@@ -1414,9 +1433,9 @@ module laredo_gcb_tb;
     reset_acts = reset_fall + 4.0 * clk_period;
     earliest_take = reg_request_time + REG_PERIOD / 2.0 + 2.0 * clk_period;
     latest_take = reg_request_time + REG_PERIOD / 2.0 + 6.0 * clk_period;
-    if (latest_take < reset_acts || reg_ack_time - 2.0 * REG_PERIOD + clk_period < reset_fall + 3.0 * clk_period)
+    if (latest_take < reset_acts || reg_ack_time - REG_PERIOD + clk_period < reset_fall + 3.0 * clk_period)
       return -1;
-    if (earliest_take > reset_acts + clk_period || reg_ack_time - 4.0 * REG_PERIOD > reset_rise + 5.0 * clk_period)
+    if (earliest_take > reset_acts + clk_period || reg_ack_time - 3.0 * REG_PERIOD > reset_rise + 5.0 * clk_period)
       return 1;
     return 0;
   endfunction
@@ -1442,7 +1461,7 @@ module laredo_gcb_tb;
           fail($sformatf("WEIGHT0 %h read pending across the core reset", data));
       end
       begin
-        @(reg_request_raised);
+        wait_request();
         repeat (7) @(negedge clk);
         core_reset(8);
       end
@@ -1450,7 +1469,7 @@ module laredo_gcb_tb;
 
     // the driver kept offering its hit, so the first hit after the reset was offered at once
     uniform_event(5, 0, 0);
-    wait_idle(20000);
+    wait_sent(20000);
     commit_table(random_table(-128, 127));
     uniform_event(256, 1, 0);
     uniform_event(30, 0, 0);
@@ -1483,7 +1502,7 @@ module laredo_gcb_tb;
       join
       if (reg_request_time < core_reset_rise || reg_request_time > core_reset_rise + 2.0 * clk_period)
         note($sformatf("request raised %0.2f ns after the core reset ended", reg_request_time - core_reset_rise));
-      wait_idle(10000);
+      wait_sent(10000);
       commit_table(random_table(-128, 127));
     end
 
@@ -1496,7 +1515,7 @@ module laredo_gcb_tb;
       fork
         reg_write_word(WEIGHT0 + 8'd1, value);
         begin
-          @(reg_request_raised);
+          wait_request();
           repeat (k) @(negedge reg_clk);
           reg_port_reset(4);
         end
@@ -1524,17 +1543,16 @@ module laredo_gcb_tb;
         int waited;
         waited = 0;
         do begin
-          @(posedge reg_clk);
+          @(negedge reg_clk);
           waited++;
         end while (reg_ack !== 1'b1 && waited < 500);
         if (reg_ack !== 1'b1)
           fail("no reg_ack for a request raised in the first cycle after the register port reset");
         data = reg_rdata;
-        @(negedge reg_clk);
         reg_req = 1'b0;
         waited = 0;
         do begin
-          @(posedge reg_clk);
+          @(negedge reg_clk);
           waited++;
         end while (reg_ack !== 1'b0 && waited < 500);
       end
@@ -1556,13 +1574,13 @@ module laredo_gcb_tb;
     reg_read_word(WEIGHT0, data);
     if (data !== 32'd0)
       fail($sformatf("WEIGHT0 %h right after both resets", data));
-    wait_idle(20000);
+    wait_sent(20000);
     commit_table(random_table(-128, 127));
     uniform_event(256, 0, 0);
     wait_idle(20000);
     check_event_count("after both resets");
 
-    // core reset in each cycle of a register read and of a write
+    // core reset in each cycle of a register read and of a write, for as long as the core holds the access
     weights = random_table(-128, 127);
     sweep_counts = '{0, 0, 0};
     for (int k = 0; k < reset_sweep_cycles; k++) begin
@@ -1572,7 +1590,7 @@ module laredo_gcb_tb;
       fork
         reg_read_word(WEIGHT0, data);
         begin
-          @(reg_request_raised);
+          wait_request();
           repeat (k) @(negedge clk);
           core_reset(8);
         end
@@ -1585,21 +1603,25 @@ module laredo_gcb_tb;
         fail($sformatf("read met a core reset %0d cycles after the request: %h, expected 0 read after it", k, data));
       else if (data !== value && data !== 32'd0)
         fail($sformatf("read met a core reset %0d cycles after the request: %h", k, data));
+      if (reset_after_access())
+        break;
     end
     note($sformatf("reads under a core reset: %0d taken before it, %0d after it, %0d either", sweep_counts[0],
                    sweep_counts[2], sweep_counts[1]));
     sweep_counts = '{0, 0, 0};
     for (int k = 0; k < reset_sweep_cycles; k++) begin
+      bit past;
       fork
         reg_write_word(MBIST_GROUPS, 32'h3);
         begin
-          @(reg_request_raised);
+          wait_request();
           repeat (k) @(negedge clk);
           core_reset(8);
         end
       join
       order = reset_order(core_reset_fall, core_reset_rise);
       sweep_counts[order + 1]++;
+      past = reset_after_access();
       reg_read_word(MBIST_GROUPS, data);
       if (order < 0 && data !== 32'h1F)
         fail($sformatf("write met a core reset %0d cycles after the request and ran again: MBIST_GROUPS %h", k, data));
@@ -1607,6 +1629,8 @@ module laredo_gcb_tb;
         fail($sformatf("write met a core reset %0d cycles after the request and was lost: MBIST_GROUPS %h", k, data));
       else if (data !== 32'h3 && data !== 32'h1F)
         fail($sformatf("write met a core reset %0d cycles after the request: MBIST_GROUPS %h", k, data));
+      if (past)
+        break;
     end
     note($sformatf("writes under a core reset: %0d taken before it, %0d after it, %0d either", sweep_counts[0],
                    sweep_counts[2], sweep_counts[1]));
@@ -1622,28 +1646,28 @@ module laredo_gcb_tb;
   task automatic run_mbist_traffic();
     logic [31:0] status;
     table_t weights;
-    int held_before;
     ready_percent = 100;
     weights = random_table(-128, 127);
     commit_table(weights);
-    commit_table(weights);
+    commit_shadow();
 
-    // start in mid-traffic, with hits offered throughout
+    // Start in mid-traffic, with hits offered throughout. The test covers the finder's group alone, which
+    // overwrites the hit store while the input buffer holds hits.
     for (int k = 0; k < 4; k++)
       uniform_event(k == 1 ? 256 : 120, 0, 0);
     uniform_event(256, 0, 0);
     uniform_event(60, 0, 0);
     wait_cycles(1100);
-    run_mbist(5'h1F, status);
+    run_mbist(5'h01, status);
     check_mbist_pass(status, "test in mid-traffic", 1'b1);
-    check_signatures(5'h1F, -1, '0, "test in mid-traffic");
-    wait_idle(40000);
+    check_signatures(5'h01, -1, '0, "test in mid-traffic");
+    wait_sent(40000);
 
     // commit and start in one write: both are taken
     mbist_zero_allowed = 1'b0;
     weights = random_table(-128, 127);
     commit_table(weights);
-    commit_table(weights);
+    commit_shadow();
     uniform_event(200, 0, 0);
     uniform_event(256, 1, 0);
     uniform_event(90, 0, 0);
@@ -1667,7 +1691,7 @@ module laredo_gcb_tb;
     end
     check_signatures(5'h02, -1, '0, "test started with a commit");
     wait_commit_taken();
-    wait_idle(40000);
+    wait_sent(40000);
     commit_table(random_table(-128, 127));
     mbist_zero_allowed = 1'b0;
     uniform_event(256, 0, 0);
@@ -1677,7 +1701,7 @@ module laredo_gcb_tb;
   endtask
 
   task automatic read_case(input string name, output hit_t hits[$], output bit lasts[$], output table_t weights,
-                           output bit found);
+                           output beat_t beats[$], output bit beat_lasts[$], output bit found);
     int fd;
     string line;
     logic [151:0] hit;
@@ -1688,6 +1712,8 @@ module laredo_gcb_tb;
     hits = {};
     lasts = {};
     weights = '0;
+    beats = {};
+    beat_lasts = {};
 
     fd = $fopen({"tests/cases/", name, ".weights"}, "r");
     if (fd == 0) begin
@@ -1722,8 +1748,8 @@ module laredo_gcb_tb;
     end
     while ($fgets(line, fd) != 0) begin
       if ($sscanf(line, "%h %d", beat, last) == 2) begin
-        file_beats.push_back(beat);
-        file_last.push_back(last != 0);
+        beats.push_back(beat);
+        beat_lasts.push_back(last != 0);
       end
     end
     $fclose(fd);
@@ -1732,7 +1758,7 @@ module laredo_gcb_tb;
 
   // the bench's own prediction of a case, against the reference model's beats
   function automatic void check_case_model(input string name, input hit_t hits[$], input bit lasts[$],
-                                           input table_t weights);
+                                           input table_t weights, input beat_t beats[$], input bit beat_lasts[$]);
     hit_t event_hits[$];
     list_t lists[$];
     record_t records[$];
@@ -1749,8 +1775,8 @@ module laredo_gcb_tb;
           for (int half = 0; half < 2; half++) begin
             beat_t want;
             want = half != 0 ? records[m][383:192] : records[m][191:0];
-            if (beat >= file_beats.size() || file_beats[beat] !== want
-                || file_last[beat] !== (half == 1 && m == records.size() - 1))
+            if (beat >= beats.size() || beats[beat] !== want
+                || beat_lasts[beat] !== (half == 1 && m == records.size() - 1))
               mismatches++;
             beat++;
           end
@@ -1758,43 +1784,56 @@ module laredo_gcb_tb;
         event_hits = {};
       end
     end
-    if (beat != file_beats.size())
-      fail($sformatf("case %s: the bench predicts %0d beats, the reference %0d", name, beat, file_beats.size()));
+    if (beat != beats.size())
+      fail($sformatf("case %s: the bench predicts %0d beats, the reference %0d", name, beat, beats.size()));
     if (mismatches > 0)
       fail($sformatf("case %s: the bench's prediction differs from the reference in %0d beats", name, mismatches));
   endfunction
 
+  // The cases follow each other without waiting for results. A case's weights go to the shadow registers while
+  // the case before it is sent, and its commit waits until all of that case's hits were taken, so no event
+  // meets the other case's table.
   task automatic run_cases();
     string names[$];
     hit_t hits[$];
     bit lasts[$];
     table_t weights;
+    beat_t beats[$];
+    bit beat_lasts[$];
     bit found;
     names = '{"size1", "size2", "size3", "size5", "size8", "size9", "size256", "size300", "short_events",
               "negative", "one_bin", "ties", "regions", "saturate", "workload"};
     ready_percent = 100;
+    file_beats = {};
+    file_last = {};
+    file_case = {};
+    file_check = 1'b1;
     foreach (names[k]) begin
-      file_beats = {};
-      file_last = {};
-      read_case(names[k], hits, lasts, weights, found);
+      read_case(names[k], hits, lasts, weights, beats, beat_lasts, found);
       if (!found)
         continue;
-      check_case_model(names[k], hits, lasts, weights);
-      commit_table(weights);
+      check_case_model(names[k], hits, lasts, weights, beats, beat_lasts);
+      write_shadow(weights);
+      wait_sent(40000);
+      commit_shadow();
+      foreach (beats[b]) begin
+        file_beats.push_back(beats[b]);
+        file_last.push_back(beat_lasts[b]);
+        file_case.push_back(names[k]);
+      end
       ready_percent = (k % 3 == 2) ? 70 : 100;
-      file_check = 1'b1;
       foreach (hits[n]) begin
         send_data.push_back(hits[n]);
         send_last.push_back(lasts[n]);
         send_gap.push_back(k % 4 == 3 ? int'($urandom_range(2)) : 0);
         send_due.push_back(0);
       end
-      wait_idle(40000);
-      file_check = 1'b0;
-      if (file_beats.size() != 0)
-        fail($sformatf("case %s: %0d reference beats never came", names[k], file_beats.size()));
       note($sformatf("case %s: %0d hits", names[k], hits.size()));
     end
+    wait_idle(40000);
+    file_check = 1'b0;
+    if (file_beats.size() != 0)
+      fail($sformatf("%0d reference beats of case %s and later never came", file_beats.size(), file_case[0]));
     ready_percent = 100;
     check_event_count("cases");
   endtask
@@ -1814,16 +1853,13 @@ module laredo_gcb_tb;
       writable.push_back(mapped[k] == MBIST_GROUPS || (mapped[k] >= 8'h04 && mapped[k] <= 8'h07));
     end
 
-    // reset values
-    foreach (mapped[k])
-      reg_expect(mapped[k], reset_value[k], "reset value", mapped[k] == STATUS ? STATUS_IDLE_MASK : 32'hFFFF_FFFF);
-
-    // read-only registers ignore writes
+    // Reset values, read after all ones were written to every read-only register. A wrong reset value and a
+    // write that was taken fail the same read.
     foreach (mapped[k])
       if (!writable[k] && mapped[k] != CONTROL)
         reg_write_word(mapped[k], 32'hFFFFFFFF);
     foreach (mapped[k])
-      reg_expect(mapped[k], reset_value[k], "after writes to read-only registers",
+      reg_expect(mapped[k], reset_value[k], "reset value, after writes to the read-only registers",
                  mapped[k] == STATUS ? STATUS_IDLE_MASK : 32'hFFFF_FFFF);
 
     // read-write registers and their widths
@@ -1953,6 +1989,7 @@ module laredo_gcb_tb;
     reset_sweep_cycles = 170;
     core_reset_fall = 0.0;
     core_reset_rise = 0.0;
+    reg_port_free = -1.0;
 
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
