@@ -132,6 +132,22 @@ hold FF, shift    10.4    10.4         15.2          18.3
 Sign-off on the views reads -32 ps for the same setup miss from
 ``res_ready`` and +10.4 ps of hold. The run fails on the setup miss.
 
+With the collector's skid register (commit e18e7a1), the run on the flow's own
+extraction of the top of commit 3256bc4 (flow of commit dbca21d) passes, in
+ps:
+
+================  ======  ===========  ============  =============  ============  ==========  ============
+check             flat    flat, top    flat, tiles   flat, finder   top on views  tile alone  finder alone
+================  ======  ===========  ============  =============  ============  ==========  ============
+setup SS, func    17.6    17.6         37.2          36.6           16.6          27.3        36.6
+hold SS, func     25.0    25.0         43.5          42.5           25.0          38.2        42.5
+hold FF, func     9.5     9.5          18.3          18.3           11.2          9.4         18.3
+hold FF, shift    11.2    11.2         18.3          18.3           11.2
+================  ======  ===========  ============  =============  ============  ==========  ============
+
+The tile's own column reads its flow's figures, under which sign-off reads
++45.9 ps of setup and +13.2 ps of hold.
+
 Clocks and resets
 -----------------
 

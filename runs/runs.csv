@@ -55,3 +55,12 @@ signoff-7,2026-12-25,0edd14f,gcb_finder,signoff,41.2,0.0,17.4,0,0,3511.1,21424,s
 trial-15,2026-12-25,e353dc5,laredo_gcb,7_route,,,,74,5138,,,route stage with design repair on the global routes and the crosstalk cures off: 353 buffers for slew then 1325 from setup repair and 5817 hold buffers; not judged: it read views rewritten from the placed partitions by mistake (see 4fd931b)
 signoff-8,2026-12-25,2650616,laredo_gcb,signoff,-26.3,-541.8,8.6,10,0,3948.9,24605,sign-off command on the route of e353dc5 (runs/signoff_top_second.rst); SIGNOFF OPEN: 27 pass; routing drc lvs ir (1.39% and 1.46%) pass; slack (46 endpoints behind res_ready) electrical (slew 70 pins; scan_out[43]) record open; 381.3 mW
 trial-16,2026-12-25,23e6b45,laredo_gcb,7_route,-151.0,,,33,0,,,flow of 23e6b45 with partition supply pins in pieces and M8 M9 at 7.2 um and one 0.216 um M5 pair in the column channel; no keep-out or time limit; routed with 0 markers; its ECO left 10109 markers and was dropped; IR 1.55% and 1.74%
+trial-17,2026-12-25,9b0973a,laredo_gcb,7_route,,,,126,,,,design repair on the global routes without the crosstalk cures (208 slew violations; 279 buffers) then the incremental reroute; detailed routing at 13369 after 8 rounds against 663 after 5 without; stopped (not kept)
+trial-18,2026-12-25,9b0973a,laredo_gcb,7_route,-100.7,-1469.9,5.3,18,0,,24979,trial-17 with every net routed again after the repairs; routed clean but 192 pins over the slew limit against 162 without the repair (other nets detoured instead); not kept
+trial-19,2026-12-25,9b0973a,laredo_gcb,7_route,,,,1737,,,,signal routing up to M8; global route overflowed on 1737 gcell edges after repair; stopped (not kept)
+eco-3,2026-12-25,9b0973a,laredo_gcb,7_eco,,,,,,,,threshold swaps only on the route of trial-18: 92 drivers to SLVT; the flow's slew violations 193 to 76 (kept in 0fe06f0)
+route-6,2026-12-25,5ce05f2,laredo_gcb,8_finish,41.5,0.0,10.6,5,0,,23319,skid register and queue of three; tile outputs at 40 fF; 0 markers after 12 rounds; slew violations 57 at route; ECO swapped 32 drivers (18 left) and its repair of 65 buffers and 53 resized cells left 1025 markers and was dropped for the swapped database; superseded by tile swaps at 9c91a46
+signoff-9,2026-12-26,9c91a46,gcb_tile,signoff,45.9,0.0,13.2,0,0,3137.8,21471,tile with outputs at 40 fF and 2 swaps; SIGNOFF FAIL: slew 36 pins at SS up to 343 ps on the memory-test enable's fanout (held by case analysis in the flow) and record (wire length 185348 against 173009 recorded)
+route-7,2026-12-26,dbca21d,laredo_gcb,8_finish,16.6,0.0,11.2,18,0,,24965,tile of c3afaa0; setup repair on the global routes by sizing; 0 markers after 11 rounds; slew 63 after route; ECO swapped 71 drivers (14 left) and dropped its repair of 53 buffers and 36 resized cells that raised them to 87; 3842 hold buffers
+signoff-10,2026-12-26,3256bc4,gcb_tile,signoff,45.9,0.0,13.2,0,0,3137.8,21471,sign-off with --record on the tile of c3afaa0 (4 swaps on the memory-test enable's fanout; views as at 9c91a46); SIGNOFF PASS (27 checks); bench 29.8 s
+signoff-11,2026-12-26,3256bc4,laredo_gcb,signoff,28.5,0.0,9.9,18,0,3913.7,24965,sign-off command on route-7 (runs/route_top_fifth.rst); SIGNOFF FAIL: 26 pass incl. routing drc lvs bench (35.6 s) and setup/hold; slack fails only on its stale pending row; electrical open (slew 6 pins on 5 nets at SS worst 429 ps); levels fail (tile run ended after the top read it; finder run stale after the RTL change) so power (45.8 mW) and drop (0.99% 0.85%) leave out the partitions and are not valid; record open

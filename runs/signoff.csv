@@ -19,15 +19,15 @@ gcb_tile,bench_event_interval_cycles,608
 gcb_tile,bench_gather_latency_cycles,6
 gcb_tile,bench_mbist_cycles,15423
 gcb_tile,bench_tile_edges_per_cycle,0.8424
-gcb_tile,cell_area_um2,3108.81
+gcb_tile,cell_area_um2,3137.83
 gcb_tile,core_area_um2,10188.3
 gcb_tile,die_area_um2,10387.5
 gcb_tile,excepted_endpoints,0
 gcb_tile,exceptions,5
-gcb_tile,hold_slack_ns,0.015142
+gcb_tile,hold_slack_ns,0.013221
 gcb_tile,period_ns,0.9596
-gcb_tile,power_mw,84.0512
-gcb_tile,setup_slack_ns,0.05286
-gcb_tile,synth_cells,17072
+gcb_tile,power_mw,85.0367
+gcb_tile,setup_slack_ns,0.045922
+gcb_tile,synth_cells,16964
 gcb_tile,timed_endpoints,28139
-gcb_tile,wire_length_um,173009
+gcb_tile,wire_length_um,185348
