@@ -151,8 +151,9 @@ simulates, has changed (``changed since: rtl/gcb_collector.sv``). With no
 passing run of its own, the partitions' power did not enter the top's power
 and drop: the run reports 45.8 mW against 381.3 mW in signoff-8, and its drop
 of 0.99% on VDD and 0.85% on VSS is therefore not a valid figure. A new run
-of the finder was started after it; a new run of the top is needed for the
-levels, power and drop figures, and was not started within this session.
+of the finder at the same commit then passed with ``--record`` (signoff-12,
+``SIGNOFF PASS gcb_finder: 27 passed``, setup +41.2 ps, hold +17.4 ps). A new
+run of the top is needed for the levels, power and drop figures.
 
 ===================  ======================================================
 own check            result at commit 3256bc4

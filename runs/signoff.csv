@@ -10,7 +10,7 @@ gcb_finder,excepted_endpoints,0
 gcb_finder,exceptions,5
 gcb_finder,hold_slack_ns,0.017418
 gcb_finder,period_ns,0.9596
-gcb_finder,power_mw,30.3765
+gcb_finder,power_mw,30.5611
 gcb_finder,setup_slack_ns,0.041186
 gcb_finder,synth_cells,19573
 gcb_finder,timed_endpoints,29056
