@@ -153,7 +153,11 @@ and drop: the run reports 45.8 mW against 381.3 mW in signoff-8, and its drop
 of 0.99% on VDD and 0.85% on VSS is therefore not a valid figure. A new run
 of the finder at the same commit then passed with ``--record`` (signoff-12,
 ``SIGNOFF PASS gcb_finder: 27 passed``, setup +41.2 ps, hold +17.4 ps). A new
-run of the top is needed for the levels, power and drop figures.
+run of the top is needed for the levels, power and drop figures. A partial
+run of the levels and drop checks on the same layout (``--only levels,ir``,
+into its own folder) then passed: both partitions' runs say PASS, and the
+drop is 1.71% on VDD and 1.46% on VSS, 2.29% and 2.56% summed with the tile
+and the finder, against 2% and 3%. It is no sign-off.
 
 ===================  ======================================================
 own check            result at commit 3256bc4

@@ -65,3 +65,4 @@ route-7,2026-12-26,dbca21d,laredo_gcb,8_finish,16.6,0.0,11.2,18,0,,24965,tile of
 signoff-10,2026-12-26,3256bc4,gcb_tile,signoff,45.9,0.0,13.2,0,0,3137.8,21471,sign-off with --record on the tile of c3afaa0 (4 swaps on the memory-test enable's fanout; views as at 9c91a46); SIGNOFF PASS (27 checks); bench 29.8 s
 signoff-11,2026-12-26,3256bc4,laredo_gcb,signoff,28.5,0.0,9.9,18,0,3913.7,24965,sign-off command on route-7 (runs/route_top_fifth.rst); SIGNOFF FAIL: 26 pass incl. routing drc lvs bench (35.6 s) and setup/hold; slack fails only on its stale pending row; electrical open (slew 6 pins on 5 nets at SS worst 429 ps); levels fail (tile run ended after the top read it; finder run stale after the RTL change) so power (45.8 mW) and drop (0.99% 0.85%) leave out the partitions and are not valid; record open
 signoff-12,2026-12-26,3256bc4,gcb_finder,signoff,41.2,0.0,17.4,0,0,3511.1,21424,sign-off with --record on the finder's unchanged layout after the bench's RTL changed; SIGNOFF PASS (27 checks)
+partial-1,2026-12-26,3256bc4,laredo_gcb,signoff,,,,,,,,sign-off command with --only levels,ir on the layout of signoff-11 after signoff-10 and signoff-12: levels pass for both partitions; drop 1.71% VDD and 1.46% VSS; no sign-off
