@@ -169,6 +169,197 @@ if {[dict get $before slew_violations] || $swap_target ne ""} {
   }
 }
 
+# The database that a dropped step falls back to, with the extraction that goes with it
+set fallback [expr {[llength $swapped] ? "7_swap" : "7_route"}]
+set fallback_spef $build_dir/7_route.spef
+if {$fallback eq "7_swap"} {
+  save_stage 7_swap
+}
+
+# A reroute or repair that leaves more pins over a limit, more failing endpoints or a worse slack than
+# it started from is dropped. On the top, 53 buffers and 36 resized cells routed clean but raised
+# the slew violations from 14 to 87, as the rerouted nets detoured.
+proc worse {before after} {
+  dict for {key value} $after {
+    if {![dict exists $before $key]} {
+      continue
+    }
+    set old [dict get $before $key]
+    if {([string match *_violations $key] || [string match *_endpoints $key]) && $value > $old} {
+      return $key
+    }
+    if {[string match *_wns_ps $key] && $value < 0 && $value < $old - 1.0} {
+      return $key
+    }
+  }
+  return ""
+}
+
+# Nets that stay over the slew limit after the swaps are, at the top, ones that the router drew two to
+# three times as long as their pins lie apart, round the crowded crossing of the channels: five nets
+# of 198 to 217 um between pins 77 to 89 um apart (flow of commit dbca21d). Where the settings give a
+# stretch, each such net whose wire is longer than that many times the half-perimeter of its pins is
+# routed again, first, under a length bound of that many times the half-perimeter, which the router's
+# hook sets. Its cells and every other net's pins stay as they are.
+proc detoured_nets {parasitics stretch} {
+  set found [dict create]
+  with_held_ports_free $parasitics {
+    foreach scene [sta::scenes] {
+      set text [capture report_check_types -max_slew -violators -scenes [$scene name]]
+      foreach name [regexp -all -inline -line {^\S+(?=\s.*VIOLATED)} $text] {
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+          continue
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} {
+          continue
+        }
+        set dbnet [sta::sta_to_db_net $net]
+        if {$dbnet eq "NULL" || [dict exists $found [$dbnet getName]]} {
+          continue
+        }
+        set wire [$dbnet getWire]
+        if {$wire eq "NULL"} {
+          continue
+        }
+        set xs {}
+        set ys {}
+        foreach iterm [$dbnet getITerms] {
+          lassign [$iterm getAvgXY] ok x y
+          if {$ok} {
+            lappend xs $x
+            lappend ys $y
+          }
+        }
+        foreach bterm [$dbnet getBTerms] {
+          set box [$bterm getBBox]
+          lappend xs [$box xCenter]
+          lappend ys [$box yCenter]
+        }
+        set xs [lsort -integer $xs]
+        set ys [lsort -integer $ys]
+        set spread [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+        set length [$wire getLength]
+        if {$spread > 0 && $length > $stretch * $spread} {
+          dict set found [$dbnet getName] [list $dbnet $spread $length]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# figures of the database before the stage, after its swaps and after its kept reroutes
+proc put_steps {summary} {
+  upvar #0 before before before_swaps before_swaps before_reroute before_reroute reroute_figures reroute_figures
+  set last_unchanged [expr {[info exists before_reroute] ? $before_reroute : $before}]
+  if {[info exists before_swaps]} {
+    put_figures $summary before_ $before_swaps
+    put_figures $summary swapped_ $last_unchanged
+  } else {
+    put_figures $summary before_ $last_unchanged
+  }
+  if {[info exists before_reroute]} {
+    put_figures $summary rerouted_ $before
+  }
+  put_figures $summary "" $reroute_figures
+}
+
+set reroute_figures [dict create reroute_rounds 0 nets_rerouted 0]
+if {[info exists eco_reroute_stretch]} {
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set rounds [expr {[info exists eco_reroute_rounds] ? $eco_reroute_rounds : 1}]
+  for {set round 1} {$round <= $rounds && [dict get $before slew_violations]} {incr round} {
+    unset -nocomplain rerouted
+    set detoured [detoured_nets $parasitics $eco_reroute_stretch]
+    if {![dict size $detoured]} {
+      break
+    }
+    # net names and bounds in um, for the router's hook
+    set reroute_bounds {}
+    dict for {name entry} $detoured {
+      lassign $entry net spread length
+      lappend reroute_bounds $name [format %.1f [expr {$eco_reroute_stretch * $spread / $dbu}]]
+      puts [format "eco: reroute %d: %s runs %.1f um between pins %.1f um apart" $round $name \
+        [expr {$length / $dbu}] [expr {$spread / $dbu}]]
+    }
+    flow_hook eco_reroute
+    # a load taken off its net and put back makes the global router draw the net anew
+    global_route -start_incremental
+    dict for {name entry} $detoured {
+      set net [lindex $entry 0]
+      odb::dbWire_destroy [$net getWire]
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+          $iterm disconnect
+          $iterm connect $net
+        }
+      }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $report_dir/eco_reroute_drc.rpt -verbose 1
+    set file [open $report_dir/eco_reroute_drc.rpt]
+    set reroute_markers [regexp -all -line {^\s*violation type:} [read $file]]
+    close $file
+    set file [open $report_dir/route_drc.rpt]
+    set route_markers [regexp -all -line {^\s*violation type:} [read $file]]
+    close $file
+    set kept 0
+    if {$reroute_markers > $route_markers} {
+      puts "eco: reroute $round left $reroute_markers markers against the route's $route_markers"
+    } elseif {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
+      puts "eco: no extraction after reroute $round: $message"
+    } else {
+      write_spef $build_dir/7_reroute_try.spef
+      read_parasitics $build_dir/7_reroute_try.spef
+      set rerouted [measure extracted rerouted]
+      put_figures stdout "rerouted_${round}_" $rerouted
+      set worse_key [worse $before $rerouted]
+      if {$worse_key ne ""} {
+        puts "eco: reroute $round left $worse_key at [dict get $rerouted $worse_key] against [dict get $before $worse_key]"
+      } elseif {[dict get $rerouted slew_violations] < [dict get $before slew_violations]} {
+        set kept 1
+      } else {
+        puts "eco: reroute $round left as many pins over the slew limit"
+      }
+    }
+    if {!$kept} {
+      # the database of the step before, as the repairs below would leave it when dropped
+      puts "eco: reroute $round is dropped and the database $fallback is kept"
+      foreach suffix {odb def v} {
+        file copy -force $build_dir/$fallback.$suffix $build_dir/7_eco.$suffix
+      }
+      file copy -force $fallback_spef $build_dir/7_eco.spef
+      set summary [open $report_dir/eco_summary.txt w]
+      puts $summary $summary_head
+      puts $summary "parasitics_before $parasitics"
+      put_steps $summary
+      puts $summary "threshold_swaps [llength $swapped]"
+      puts $summary "reroute_dropped_nets [dict size $detoured]"
+      puts $summary "reroute_dropped_drc_markers $reroute_markers"
+      if {[info exists rerouted]} {
+        put_figures $summary reroute_dropped_after_ $rerouted
+      }
+      puts $summary "repaired 0"
+      close $summary
+      exit
+    }
+    puts "eco: reroute $round routed [dict size $detoured] detoured nets again"
+    file rename -force $build_dir/7_reroute_try.spef $build_dir/7_reroute.spef
+    dict incr reroute_figures reroute_rounds
+    dict incr reroute_figures nets_rerouted [dict size $detoured]
+    if {![info exists before_reroute]} {
+      set before_reroute $before
+    }
+    set before $rerouted
+    save_stage 7_reroute
+    set fallback 7_reroute
+    set fallback_spef $build_dir/7_reroute.spef
+  }
+}
+
 set keep [expr {![violated $before]}]
 if {$keep} {
   puts "eco: nothing is violated, so the routed database is kept, with any threshold swaps"
@@ -187,17 +378,12 @@ if {$keep} {
 if {$keep} {
   save_stage 7_eco
   if {$parasitics eq "extracted"} {
-    file copy -force $build_dir/7_route.spef $build_dir/7_eco.spef
+    file copy -force $fallback_spef $build_dir/7_eco.spef
   }
   set summary [open $report_dir/eco_summary.txt w]
   puts $summary $summary_head
   puts $summary "parasitics_before $parasitics"
-  if {[info exists before_swaps]} {
-    put_figures $summary before_ $before_swaps
-    put_figures $summary swapped_ $before
-  } else {
-    put_figures $summary before_ $before
-  }
+  put_steps $summary
   puts $summary "threshold_swaps [llength $swapped]"
   if {[info exists markers]} {
     puts $summary "route_markers $markers"
@@ -207,10 +393,6 @@ if {$keep} {
   exit
 }
 
-# the swapped database, which a dropped repair falls back to
-if {[llength $swapped]} {
-  save_stage 7_swap
-}
 
 # fillers of an earlier pass
 if {[info exists filler_cells]} {
@@ -336,13 +518,12 @@ set file [open $report_dir/route_drc.rpt]
 set route_markers [regexp -all -line {^\s*violation type:} [read $file]]
 close $file
 if {[dict get $changes drc_markers] > $route_markers} {
-  set fallback [expr {[llength $swapped] ? "7_swap" : "7_route"}]
   puts "eco: the repairs left [dict get $changes drc_markers] markers against the route's $route_markers, so the database $fallback is kept"
   foreach suffix {odb def v spef} {
     file delete $build_dir/7_eco.$suffix
     set source $build_dir/$fallback.$suffix
     if {$suffix eq "spef"} {
-      set source $build_dir/7_route.spef
+      set source $fallback_spef
     }
     if {[file exists $source]} {
       file copy $source $build_dir/7_eco.$suffix
@@ -351,7 +532,7 @@ if {[dict get $changes drc_markers] > $route_markers} {
   set summary [open $report_dir/eco_summary.txt w]
   puts $summary $summary_head
   puts $summary "parasitics_before $parasitics"
-  put_figures $summary before_ $before
+  put_steps $summary
   puts $summary "threshold_swaps [llength $swapped]"
   puts $summary "route_markers $route_markers"
   put_figures $summary dropped_ $changes
@@ -380,32 +561,13 @@ if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} mes
   set summary [open $report_dir/eco_summary.txt a]
 }
 
-# A repair whose reroute leaves more pins over a limit, more failing endpoints or a worse slack than
-# it started from is dropped too. On the top, 53 buffers and 36 resized cells routed clean but raised
-# the slew violations from 14 to 87, as the rerouted nets detoured.
-proc worse {before after} {
-  dict for {key value} $after {
-    if {![dict exists $before $key]} {
-      continue
-    }
-    set old [dict get $before $key]
-    if {([string match *_violations $key] || [string match *_endpoints $key]) && $value > $old} {
-      return $key
-    }
-    if {[string match *_wns_ps $key] && $value < 0 && $value < $old - 1.0} {
-      return $key
-    }
-  }
-  return ""
-}
 set worse_key [worse $before $after]
 if {$worse_key ne ""} {
   close $summary
-  set fallback [expr {[llength $swapped] ? "7_swap" : "7_route"}]
   puts "eco: the repairs left $worse_key at [dict get $after $worse_key] against [dict get $before $worse_key], so the database $fallback is kept"
   foreach suffix {odb def v spef} {
     file delete $build_dir/7_eco.$suffix
-    set source [expr {$suffix eq "spef" ? "$build_dir/7_route.spef" : "$build_dir/$fallback.$suffix"}]
+    set source [expr {$suffix eq "spef" ? $fallback_spef : "$build_dir/$fallback.$suffix"}]
     if {[file exists $source]} {
       file copy $source $build_dir/7_eco.$suffix
     }
@@ -413,7 +575,7 @@ if {$worse_key ne ""} {
   set summary [open $report_dir/eco_summary.txt w]
   puts $summary $summary_head
   puts $summary "parasitics_before $parasitics"
-  put_figures $summary before_ $before
+  put_steps $summary
   puts $summary "threshold_swaps [llength $swapped]"
   put_figures $summary dropped_ $changes
   put_figures $summary dropped_after_ $after
@@ -423,7 +585,7 @@ if {$worse_key ne ""} {
 }
 
 puts $summary "parasitics_before $parasitics"
-put_figures $summary before_ $before
+put_steps $summary
 puts $summary "threshold_swaps [llength $swapped]"
 put_figures $summary after_ $after
 puts $summary "repaired 1"

@@ -117,6 +117,12 @@ set slew_margin 10
 # the ECO stage swaps the drivers of nets within this share of the kit's slew limit to SLVT
 set slew_limit 320
 set eco_swap_margin 10
+# After the swaps, 12 nets of 185 to 268 um between pins 32 to 90 um apart still broke the limit, detoured
+# round the crossing of the channels. The ECO routes each net over the limit whose wire is longer than
+# 1.5 times its pins' half-perimeter again under a bound of that length, in up to three rounds: the first
+# brought the pins over the limit from 14 to 3, the second left 2 markers and was dropped.
+set eco_reroute_stretch 1.5
+set eco_reroute_rounds 3
 # Setup repair on the global routes may buffer the long nets of the channels, and one such run added
 # 4,525 buffers there and left 2,700 gcell edges over capacity, so at the top it only sizes cells.
 set route_setup_buffering 0
