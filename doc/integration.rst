@@ -148,6 +148,10 @@ hold FF, shift    11.2    11.2         18.3          18.3           11.2
 The tile's own column reads its flow's figures, under which sign-off reads
 +45.9 ps of setup and +13.2 ps of hold.
 
+The run on the top of commit 90db6ea, whose ECO stage routed 12 detoured nets
+again, gave the same figures in every column: the nets lie off the worst
+paths.
+
 Clocks and resets
 -----------------
 

@@ -879,7 +879,12 @@ The ECO stage then works on the routed database with the route stage's
 extraction, or with estimates from the global routes where extraction was
 refused. It repairs only the checks that fail, locks every cell it leaves
 alone while the new ones are legalized, and routes again only the nets whose
-pins changed. A level with nothing violated keeps its routed database.
+pins changed. A level with nothing violated keeps its routed database. Before
+any cell changes, the drivers of nets over or near the slew limit take the
+SLVT cell of their own size, and at the top the nets still over the limit
+whose wire runs more than 1.5 times their pins' half-perimeter are routed
+again ahead of the others, bounded to that length. A step that leaves more
+markers or worse figures is dropped with its database.
 
 Bump map
 ~~~~~~~~

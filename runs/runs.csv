@@ -66,3 +66,12 @@ signoff-10,2026-12-26,3256bc4,gcb_tile,signoff,45.9,0.0,13.2,0,0,3137.8,21471,si
 signoff-11,2026-12-26,3256bc4,laredo_gcb,signoff,28.5,0.0,9.9,18,0,3913.7,24965,sign-off command on route-7 (runs/route_top_fifth.rst); SIGNOFF FAIL: 26 pass incl. routing drc lvs bench (35.6 s) and setup/hold; slack fails only on its stale pending row; electrical open (slew 6 pins on 5 nets at SS worst 429 ps); levels fail (tile run ended after the top read it; finder run stale after the RTL change) so power (45.8 mW) and drop (0.99% 0.85%) leave out the partitions and are not valid; record open
 signoff-12,2026-12-26,3256bc4,gcb_finder,signoff,41.2,0.0,17.4,0,0,3511.1,21424,sign-off with --record on the finder's unchanged layout after the bench's RTL changed; SIGNOFF PASS (27 checks)
 partial-1,2026-12-26,3256bc4,laredo_gcb,signoff,,,,,,,,sign-off command with --only levels,ir on the layout of signoff-11 after signoff-10 and signoff-12: levels pass for both partitions; drop 1.71% VDD and 1.46% VSS; no sign-off
+signoff-13,2026-12-26,3fa2c60,laredo_gcb,signoff,28.5,0.0,9.9,18,0,3913.7,24965,full sign-off of route-7 after signoff-10 and signoff-12 (runs/route_top_sixth.rst); SIGNOFF FAIL: 27 pass incl. power (386.1 mW) and ir (1.71% VDD 1.46% VSS); levels passed its items and failed only on its stale pending row; electrical open (6 pins on 5 nets at SS worst 429 ps); record open
+eco-4,2026-12-26,3fa2c60,laredo_gcb,7_eco,16.6,0.0,11.2,18,0,,24965,ECO reroute on the route of route-7 with the stage as then uncommitted (committed in f78d6d3 with its hook in aa39577): 71 swaps then 12 detoured nets of 185-268 um routed again under 1.5 x their pins' half-perimeter (38-183 um) with 0 markers; the flow's slew pins 14 to 3 after the ECO and 2 at finish
+partial-2,2026-12-26,3fa2c60,laredo_gcb,signoff,28.5,0.0,9.9,,,,,sign-off command with --only slack,electrical on the finished layout of eco-4: slack pass; electrical has no pin over a limit and failed only on its pending row; no sign-off
+trial-20,2026-12-26,f78d6d3,laredo_gcb,7_route,,,,2,,,,global route only: M2-M5 via stacks left out of the hub's rows within 8 um of the crossing (288 vias and pieces); overflow after repair 2 edges (column of the strap pair at x 272.4) against 18; not committed
+trial-21,2026-12-26,f78d6d3,laredo_gcb,7_route,,,,4,,,,global route only: the same within 19 um (576 vias and pieces); overflow after repair 4 edges at the crossing's corners and west arm; not committed
+trial-22,2026-12-26,f78d6d3,laredo_gcb,8_finish,11.3,0.0,9.0,2,0,,25229,trial-20 to GDS at 8 threads: 0 markers after 16 rounds; slew 72 pins after route; 60 swaps left 35; the reroute of 28 nets left 798 markers and was dropped; 34 slew pins at finish; not adopted
+route-8,2026-12-26,90db6ea,laredo_gcb,8_finish,16.6,0.0,11.2,18,0,,24965,make finish at the committed ECO reroute: stages to route byte-identical to route-7; 71 swaps; reroute 1 of 12 nets kept (0 markers); reroute 2 of 2 nets left 2 markers and was dropped; the flow's slew pins 2 at finish; GDS identical to eco-4
+trial-23,2026-12-26,90db6ea,laredo_gcb,7_eco,,,,2,,,,ECO on the route of trial-22 with at most 12 nets a reroute round (the worst pins' nets first): round 1 left 12 markers and was dropped; not committed
+signoff-14,2026-12-26,90db6ea,laredo_gcb,signoff,28.5,0.0,9.9,18,0,3913.7,24965,sign-off with --record on route-8 (runs/route_top_sixth.rst); SIGNOFF PASS (29 checks): electrical pass; power 386.1 mW; drop 1.71% VDD 1.46% VSS; levels pass; bench 31.2 s; drc 160867 markers in 16 stock-block rules in 177 windows not judged

@@ -31,3 +31,20 @@ gcb_tile,setup_slack_ns,0.045922
 gcb_tile,synth_cells,16964
 gcb_tile,timed_endpoints,28139
 gcb_tile,wire_length_um,185348
+laredo_gcb,bench_event_interval_cycles,608
+laredo_gcb,bench_gather_latency_cycles,6
+laredo_gcb,bench_mbist_cycles,15423
+laredo_gcb,bench_tile_edges_per_cycle,0.8424
+laredo_gcb,cell_area_um2,3913.68
+laredo_gcb,core_area_um2,82931
+laredo_gcb,die_area_um2,85593.7
+laredo_gcb,excepted_endpoints,312
+laredo_gcb,exceptions,17
+laredo_gcb,hold_slack_ns,0.00992
+laredo_gcb,max_delays_ns,0.9596
+laredo_gcb,period_ns,0.9596
+laredo_gcb,power_mw,386.085
+laredo_gcb,setup_slack_ns,0.028521
+laredo_gcb,synth_cells,15968
+laredo_gcb,timed_endpoints,33378
+laredo_gcb,wire_length_um,502515
