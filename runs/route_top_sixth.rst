@@ -93,7 +93,14 @@ route-7, as committed                             18          15 at x 304.4-305.
 stacks out within 8 um of the crossing            2           both at the strap column x 272.4
 (trial-20, 288 vias and pieces)
 stacks out within 19 um (trial-21, 576)           4           the crossing's corners, x 273-274
+stacks out on every other rail at each strap      7           5 at x 304.4, 1 at x 261, 1 at
+column outside the crossing (trial-24, 2,932)                 the crossing's corner
 ================================================  ==========  =================================
+
+Half the stacks at the column east of the crossing still leave it over
+capacity (trial-24), and with the stacks gone within 19 um the overflow moved
+to the crossing's corners and to x 273 to 274 um, where no stack is left
+(trial-21): the hub's west arm is full there by its routes alone.
 
 The router's own analysis of the grid on trial-20's placement put the worst
 drop in the hub's rows near the crossing at 0.43 mV against 0.25 mV before,
