@@ -95,12 +95,17 @@ stacks out within 8 um of the crossing            2           both at the strap 
 stacks out within 19 um (trial-21, 576)           4           the crossing's corners, x 273-274
 stacks out on every other rail at each strap      7           5 at x 304.4, 1 at x 261, 1 at
 column outside the crossing (trial-24, 2,932)                 the crossing's corner
+trial-20 with M4's routing adjustment at 0.10     3           all at the strap column x 272.4
+against 0.15 (trial-25)
 ================================================  ==========  =================================
 
 Half the stacks at the column east of the crossing still leave it over
 capacity (trial-24), and with the stacks gone within 19 um the overflow moved
 to the crossing's corners and to x 273 to 274 um, where no stack is left
-(trial-21): the hub's west arm is full there by its routes alone.
+(trial-21): the hub's west arm is full there by its routes alone. Five per
+cent more M4 capacity everywhere (trial-25) still left 3 edges at the strap
+column x 272.4, so the stacks, not the general adjustment, set the limit
+there.
 
 The router's own analysis of the grid on trial-20's placement put the worst
 drop in the hub's rows near the crossing at 0.43 mV against 0.25 mV before,

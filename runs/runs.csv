@@ -76,3 +76,4 @@ route-8,2026-12-26,90db6ea,laredo_gcb,8_finish,16.6,0.0,11.2,18,0,,24965,make fi
 trial-23,2026-12-26,90db6ea,laredo_gcb,7_eco,,,,2,,,,ECO on the route of trial-22 with at most 12 nets a reroute round (the worst pins' nets first): round 1 left 12 markers and was dropped; not committed
 signoff-14,2026-12-26,90db6ea,laredo_gcb,signoff,28.5,0.0,9.9,18,0,3913.7,24965,sign-off with --record on route-8 (runs/route_top_sixth.rst); SIGNOFF PASS (29 checks): electrical pass; power 386.1 mW; drop 1.71% VDD 1.46% VSS; levels pass; bench 31.2 s; drc 160867 markers in 16 stock-block rules in 177 windows not judged
 trial-24,2026-12-26,2c5dc8f,laredo_gcb,7_route,,,,7,,,,global route only: the M2-M5 stacks of every other rail of the hub's rows left out at each strap column outside the crossing (2932 vias and pieces); overflow after repair 7 edges (5 at the strap column x 304.4); not committed
+trial-25,2026-12-26,236c704,laredo_gcb,7_route,,,,3,,,,global route only: trial-20 with the global router's M4 adjustment at 0.10 against 0.15; overflow after repair 3 edges, all at the strap column x 272.4; not committed
