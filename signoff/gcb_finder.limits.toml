@@ -28,3 +28,8 @@ uncertainty_ns = [0.008, 0.030]
 [power]
 macro_mw.fakeram7_256x32 = 2.0
 macro_mw.fakeram7_64x28 = 2.0
+
+# outline at RTL freeze: 94.608 x 77.76 um at 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 7357

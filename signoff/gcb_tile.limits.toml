@@ -27,3 +27,8 @@ uncertainty_ns = [0.008, 0.030]
 
 [power]
 macro_mw.fakeregfile_128x64 = 1.5
+
+# outline at RTL freeze: 109.296 x 95.04 um at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 10388

@@ -78,3 +78,8 @@ max = 11
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 39999
+
+# outline at RTL freeze: 413.856 x 206.82 um, 2:1, from the partitions at their starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 85594
