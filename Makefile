@@ -296,6 +296,8 @@ flat-timing:
 SIGNOFF_DIR := $(BUILD)/signoff
 SIGNOFF_JOBS ?= 4
 SIGNOFF_TOP_JOBS ?= 8
+# each level's figures go to runs/signoff.csv
+SIGNOFF_FLAGS ?= --record
 # checks that need no report of the sign-off command run beside it, those that read its reports after it
 BESIDE_CHECKS := check-floorplan scan-sim mbist-sim xcheck arrival
 REPORT_CHECKS := check-targets flat-timing
@@ -310,12 +312,12 @@ signoff:
 	@{ for check in $(BESIDE_CHECKS); do $(call own_check,$$check); done; } & \
 	partitions=""; \
 	for level in gcb_tile gcb_finder; do \
-	  { $(SIGNOFF) run signoff/$$level.toml --out $(SIGNOFF_DIR)/$$level -j $(SIGNOFF_JOBS) > $(SIGNOFF_DIR)/$$level.log 2>&1; \
+	  { $(SIGNOFF) run signoff/$$level.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$$level -j $(SIGNOFF_JOBS) > $(SIGNOFF_DIR)/$$level.log 2>&1; \
 	    echo $$? > $(SIGNOFF_DIR)/$$level.status; } & \
 	  partitions="$$partitions $$!"; \
 	done; \
 	wait $$partitions; \
-	$(SIGNOFF) run signoff/laredo_gcb.toml --out $(SIGNOFF_DIR)/laredo_gcb -j $(SIGNOFF_TOP_JOBS) \
+	$(SIGNOFF) run signoff/laredo_gcb.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/laredo_gcb -j $(SIGNOFF_TOP_JOBS) \
 	  > $(SIGNOFF_DIR)/laredo_gcb.log 2>&1; echo $$? > $(SIGNOFF_DIR)/laredo_gcb.status; \
 	for check in $(REPORT_CHECKS); do $(call own_check,$$check); done; \
 	wait
