@@ -83,9 +83,12 @@ cost registers at the crossing of the channels (the crossbar's queues) or
 new wires to the distributor. The target is left open with the largest
 window that holds, 511 cycles, and the lowest tile edge rate of the sign-off
 bench, 0.8424 edges a cycle, both unchanged. What limits it is the finder's
-first round and the tiles' single edge a cycle against bursts of lists. A fix
-needs the finder's walk to fill its first window faster, for example by
-walking two bins in turn, which the plan does not provide for.
+first round and the tiles' single edge a cycle against bursts of lists. A
+walk at one hit a cycle would bring the first round about 12 cycles earlier,
+since later rounds are bound by their 14 tests and not by the walk, and still
+leave the slowest tails (66 to 113 cycles) over the time they would have. A
+fix needs both a shorter find and a gather tail that does not grow with the
+bursts, which is a change to the plan (Data flow and units), not to one unit.
 
 Stall counts do not fall steadily with the window (the edge pool of 26 passes
 at 516 cycles and stalls in 2 at 518), so a largest window is the largest
