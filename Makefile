@@ -224,6 +224,15 @@ $(addprefix picture-,$(LEVELS)): picture-%: $(BUILD)/%/5_place.odb
 pictures: $(addprefix picture-,$(LEVELS))
 .PHONY: pictures $(addprefix picture-,$(LEVELS))
 
+# the finished top from its merged GDS: the top's wires from M4 up and its grid, with the outlines of the partitions
+# and of their macros
+LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+picture-finished:
+	@test -f $(BUILD)/laredo_gcb/8_finish.gds || { echo "picture-finished: no finished top in $(BUILD)"; exit 1; }
+	$(LAYOUT_PYTHON) scripts/picture_finished.py $(BUILD)/laredo_gcb/8_finish.gds laredo_gcb $(BUILD)/laredo_gcb/8_finish.png 1600
+	convert $(BUILD)/laredo_gcb/8_finish.png -resize 800x -colors 32 PNG8:doc/layout_finished.png
+.PHONY: picture-finished
+
 # the floorplan check of every level that has been placed
 check-floorplan:
 	@levels="$(foreach level,$(LEVELS),$(if $(wildcard $(BUILD)/$(level)/5_place.def),$(level)))"; \
