@@ -55,6 +55,11 @@ counts:
 	done; true
 	@cat $(BUILD)/counts.txt
 
+# cells of every finished level by what added them, against the synthesized count
+placed-counts:
+	@python3 scripts/placed_counts.py $(BUILD) | tee $(BUILD)/placed_counts.txt
+.PHONY: placed-counts
+
 # equivalence of the last netlist of a level with its RTL
 last_netlist = $(lastword $(wildcard $(foreach stage,1_synth $(STAGES),$(BUILD)/$1/$(stage).v)))
 clock_ports = $(shell python3 -c 'import json, sys; print(" ".join(clock["port"] for clock in json.load(open(sys.argv[1]))["clocks"]))' $(call design_of,$1))
