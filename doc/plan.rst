@@ -152,17 +152,19 @@ Throughput
 The block sustains one event per 624 cycles when ``res_ready`` is held high
 and hits are offered every cycle (608 cycles in the workload run). A feature
 half is busy from the first hit of its event until every tile has gathered
-it: the arrival time, 641 cycles of find after the load (39 until the first
-round has its candidates and 602 of rounds) and the gather tail of the last
-tile after its last list, 45 to 173 cycles in the ``arrival`` run. Two halves
-therefore hold the interval at 624 cycles without backpressure only while an
-event's hits arrive within about 606 cycles less that tail. The ``arrival``
-run measures it: hits spread over 515 cycles pass with the bench's default
-seed (475 to 516 cycles over seeds 1 to 8), and over 550 cycles, the window
-that the architecture sets (Laredo-GCB architecture, Top-level ports),
-``hit_ready`` holds off an offered hit in 138 cycles of eight events. That run fails and is a listed miss. Slower arrival
-or a stalled result stream is accepted with backpressure, which carries back
-to ``hit_ready``.
+it: the arrival time, 642 cycles from the last hit to the last list (48 until
+the first list reaches a tile, as the first round waits for the walk of its
+candidates, and 594 of rounds), the gather tail of the slowest tile after its
+last list, and 14 cycles from its last bank read until the distributor takes
+the next hit. With hits over 550 cycles that leaves about 36 cycles for the
+tail, which ran 30 to 113 cycles in the ``arrival`` run. Two halves therefore
+hold the interval at 624 cycles without backpressure only while an event's
+hits arrive within about 511 cycles with the bench's default seed, and over
+550 cycles, the window that the architecture sets (Laredo-GCB architecture,
+Top-level ports), ``hit_ready`` holds off an offered hit in 123 cycles of
+eight events. That run fails and is a listed miss (runs/arrival_window.rst).
+Slower arrival or a stalled result stream is accepted with backpressure, which
+carries back to ``hit_ready``.
 
 Event pipeline
 ~~~~~~~~~~~~~~

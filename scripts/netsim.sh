@@ -3,13 +3,13 @@
 # NETSIM_FOUR_STATE (compiled and run at once).
 set -u
 
-run=${1:?usage: netsim.sh scan|mbist|xcheck}
+run=${1:?usage: netsim.sh scan|mbist|xcheck|map}
 build=${BUILD:-build}
 out=${NETSIM:-$build/netsim}
 stage=${NETLIST_STAGE:-8_finish}
 limit=${NETSIM_TIMEOUT:-1200}
 break_bit=${SCAN_BREAK_BIT:-35}
-bench=tb/netlist/gcb_netlist_tb.sv
+bench=${NETSIM_BENCH:-tb/netlist/gcb_netlist_tb.sv}
 results=$out/$run.results
 
 mkdir -p "$out"
@@ -125,6 +125,19 @@ case "$run" in
     # without any reset the control outputs stay unknown
     simulate xcheck_no_reset four +test=xcheck +no_reset
     negative xcheck_no_reset "four-state, no reset applied" "hit_ready known"
+    ;;
+  map)
+    for kind in two four; do
+      simulate "map_$kind" $kind +netlist +map="${MACRO_MAP:-doc/macro_map.csv}" +macros="${MACRO_MAP_MACROS:-all}"
+      collect "map_$kind" "$kind-state"
+    done
+
+    # a map that swaps the indices of macros 16 and 17 fails on that check alone
+    simulate map_wrong two +netlist +map="${MACRO_MAP_WRONG:-}" +macros=16
+    negative map_wrong "two-state, map with macro 17's index for macro 16" "macro 16 index"
+    if ! grep -q '^NETSIM END 1 failed' "$out/map_wrong.log"; then
+      verdict FAIL "two-state, map with macro 17's index for macro 16: $(grep -c '^FAIL' "$out/map_wrong.log") checks failed, expected that one alone"
+    fi
     ;;
   *)
     verdict FAIL "known run $run"
