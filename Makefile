@@ -11,6 +11,9 @@ BUILD := build
 
 all: $(addprefix synth-,$(LEVELS))
 
+# hand-off files and their checks
+include mk/testmap.mk
+
 # design description
 design_of = $(if $(filter laredo_gcb,$1),design.json,designs/$1.json)
 query = $(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[1]))$2; print("\n".join(value) if isinstance(value, list) else value)' $1)
