@@ -1,219 +1,345 @@
 Integration notes
 =================
 
-Laredo-GCB is delivered as one hard block, ``laredo_gcb``, with its
-partitions (``gcb_tile`` four times and ``gcb_finder``) already assembled
-inside it. The chip places six copies, one per trigger sector. This page
-lists what the chip must provide and what it receives. Ports and registers
-are in the interface description (Laredo-GCB interface) and the function in
-the specification (Laredo-GCB specification).
+Laredo-GCB is delivered as one hard block, ``laredo_gcb``, with its five
+partitions (``gcb_tile`` four times and ``gcb_finder``) assembled inside it.
+The trigger processor places six copies, one per sector. The die is
+413.856 x 206.82 um. Ports and registers are described in the interface
+description (Laredo-GCB interface), the function in the specification
+(Laredo-GCB specification), and the budgets between the top and its
+partitions in Partition port budgets.
+
+Figures on this page come from the top's finished layout of route-8 at commit
+90db6ea, which signoff-14 signed off, and from the partitions' layouts signed
+off at commit 3256bc4 (signoff-10 for the tile, signoff-12 for the finder),
+unless a row says otherwise.
 
 Views
 -----
 
-``make`` writes every view under ``build/``, and none of them is committed.
-The top's own views come from its routed database, which does not exist yet
-(the README lists what is open). The partitions' views, which the top reads,
-are written today.
+``make handoff`` writes the views under ``build/handoff/`` from the finished
+layouts. None of them is committed. The file names and sources below are to
+be confirmed when that target lands.
 
-==============================  =================================================
-view                            file
-==============================  =================================================
-netlist                         ``build/laredo_gcb/8_finish.v``
-layout                          ``build/laredo_gcb/8_finish.gds``
-abstract                        ``build/laredo_gcb/laredo_gcb.lef``
-timing, slow, typical and fast  ``build/laredo_gcb/laredo_gcb_{ss,tt,ff}.lib``
-parasitics                      ``build/laredo_gcb/8_finish.spef``
-constraints                     ``constraints/laredo_gcb/{func,mbist,shift}.sdc``
-==============================  =================================================
+==================  ====================================  ===========================================
+view                file under ``build/handoff/``         written from
+==================  ====================================  ===========================================
+merged GDS          ``laredo_gcb.gds``                    the top's finished layout, with the kit's
+                                                          cells and the partitions' own GDS merged in
+LEF abstract        ``laredo_gcb.lef``                    the top's finished database, with every
+                                                          layer up to M9 blocked but for a gap at
+                                                          each signal pin and supply pins on M9
+Liberty, SS, TT,    ``laredo_gcb_ss.lib``,                the top's finished database and extraction
+FF                  ``laredo_gcb_tt.lib``,                on the partitions' views of the same
+                    ``laredo_gcb_ff.lib``                 corner, with the ``func`` constraints, one
+                                                          corner a session
+hierarchical        ``laredo_gcb.v``, ``gcb_tile.v``,     the finished netlist of each level, the top
+netlist             ``gcb_finder.v``                      instantiating ``gcb_tile`` and
+                                                          ``gcb_finder`` by module name
+SPEF per level      ``LEVEL_CORNER.spef``, LEVEL one of   the flow's extraction of each level's
+and extraction      ``laredo_gcb``, ``gcb_tile``,         finished layout
+corner              ``gcb_finder``, CORNER one of
+                    ``ss``, ``tt``, ``ff``
+SDC per mode        ``laredo_gcb_func.sdc``,              the top's constraints of the mode as read
+                    ``laredo_gcb_mbist.sdc``,             on the extracted layout, with the reference
+                    ``laredo_gcb_shift.sdc``              register of each port budget resolved
+==================  ====================================  ===========================================
 
-Each timing view is written in a session with only its own corner loaded,
-from the constraints without ``set_driving_cell``, so the clock pin's driver
-is not counted into every arc. The SRAMs have typical Liberty only, so every
-figure that passes through them is an estimate.
+The Liberty views are written without ``set_driving_cell``, so that the clock
+pin's driver does not enter every arc, and with the clocks propagated, so
+that they hold the insertion delay. The kit's extraction rules serve every
+corner, so the three SPEF files of a level hold the same values. The kit's
+SRAM macros have no layout, and the merged GDS holds the 44 instances as
+empty cells.
 
 Pins
 ----
 
-Hits enter on the west edge and results leave on the east edge. The register
-port and the test pins are on the south edge, the register port in its west
-half. ``clk`` and ``rst_n`` enter on the south edge below the centre of the
-tile block, where the core clock tree starts. Pins are on M6 on the west and
-east edges and on M7 on the south edge.
+Signal pins are on M6 on the west and east edges and on M7 on the south edge,
+0.032 um wide and about 0.07 um deep. The north edge has none. Positions are
+pin centres in um from the die's lower-left corner, along y on the west and
+east edges and along x on the south edge, from the top's finished DEF.
 
-Timing budgets
---------------
+=====  =====  ============================================  =====  =================
+edge   layer  ports                                         pins   position (um)
+=====  =====  ============================================  =====  =================
+west   M6     ``hit_ready``                                 1      86.608
+west   M6     ``hit_valid``                                 1      87.376
+west   M6     ``hit_last``                                  1      94.672
+west   M6     ``hit_data[151:0]``                           152    94.800 to 115.152
+east   M6     ``res_data[191:0]``                           192    83.280 to 123.216
+east   M6     ``res_last``, ``res_ready``, ``res_valid``    3      91.984 to 92.240
+south  M7     ``scan_in``, ``scan_out`` bits 0 to 10        22     70.672 to 325.584
+south  M7     ``scan_in``, ``scan_out`` bits 52 to 63       24     86.608 to 169.424
+south  M7     ``scan_en``                                   1      128.848
+south  M7     ``reg_write``, ``reg_wdata[31:0]``,           76     159.440 to 169.296
+              ``reg_addr[7:0]``, ``reg_rdata[31:0]``,
+              ``reg_rst_n``, ``reg_req``, ``reg_ack``
+south  M7     ``scan_in[11]``, ``scan_out[11]``             2      159.056 to 170.192
+south  M7     ``reg_clk``                                   1      168.144
+south  M7     ``test_mode``                                 1      169.936
+south  M7     ``scan_clk``                                  1      170.064
+south  M7     ``scan_in``, ``scan_out`` bits 12 to 21 and   40     192.720 to 286.288
+              32 to 41
+south  M7     ``clk``                                       1      296.272
+south  M7     ``rst_n``                                     1      297.552
+south  M7     ``scan_in``, ``scan_out`` bits 22 to 31 and   40     306.128 to 399.824
+              42 to 51
+=====  =====  ============================================  =====  =================
 
-The budgets below are the outside share of each path, from the mean clock
-arrival at the block's registers. The chip must meet them with its own
-wiring and registers.
+The scan pins of each partition lie below it. Bits 12 to 21 and 32 to 41 are
+below the west column of tiles, bits 22 to 31 and 42 to 51 below the east
+column, and bits 52 to 63 below the top's west region, south of the finder.
 
-==================================  ============  =======================
-ports                               clock         outside the block
-==================================  ============  =======================
-``hit_*``                           ``clk``       385 ps, both directions
-``res_*``                           ``clk``       528 ps, both directions
-``reg_*`` (not ``reg_clk``)         ``reg_clk``   8 ns (40% of 20 ns)
-``scan_in``, ``scan_out`` in shift  ``scan_clk``  4 ns (40% of 10 ns)
-==================================  ============  =======================
+Timing at the ports
+-------------------
 
-Port drivers are taken as BUFx2 and port loads as 4 fF. Every input goes
-straight to a register and every output comes from one, so the chip sees no
-combinational path through the block.
+The budgets give the share of each path outside the block, counted from the
+mean clock arrival at the block's registers (Clocks and resets). The chip must
+meet them with its own wiring and registers. Every input but ``res_ready``
+goes to a register with at most a synchronous-reset gate ahead of it,
+``res_ready`` selects the next value of the result port's registers, and every
+output comes from a register, so no path crosses the block. Port drivers are
+taken as ``BUFx2_ASAP7_75t_R`` and port loads as 4 fF. The minimum outside
+delay is 0 for every port, so the chip may change an input at the block's
+mean clock arrival, and the block keeps each output until then. The slack columns
+are signoff-14's worst, setup at SS and hold at FF in any mode.
+
+==============================  ==============  ===========  ==========  ==========  =========
+ports                           clock           modes        outside     setup       hold
+                                                             (setup)     slack (ps)  slack (ps)
+==============================  ==============  ===========  ==========  ==========  =========
+``hit_valid``, ``hit_last``,    ``clk``         func, mbist  385 ps      230.8       9.9
+``hit_data``
+``hit_ready``                   ``clk``         func, mbist  385 ps      276.5       98.9
+``res_ready``                   ``clk``         func, mbist  528 ps      37.5        39.0
+``res_valid``, ``res_last``,    ``clk``         func, mbist  528 ps      100.7       79.3
+``res_data``
+``reg_req``, ``reg_write``,     ``reg_clk``     func, mbist  8 ns        11,785.5    18.2
+``reg_addr``, ``reg_wdata``
+``reg_ack``, ``reg_rdata``      ``reg_clk``     func, mbist  8 ns        11,496.8    166.2
+``scan_in``, ``scan_out`` but   ``clk``         func, mbist  96 ps       283.1       13.7
+bit 11
+``scan_in[11]``,                ``reg_clk``     func, mbist  2 ns
+``scan_out[11]``
+``scan_in``, ``scan_out``       ``scan_clk``    shift        4 ns        5,425.7     18.5
+every other signal port         ``scan_clk``    shift        4 ns        5,523.7     14.7
+``rst_n``, ``reg_rst_n``        none            func, mbist  959.6 ps    769.5
+                                                             to the
+                                                             register
+==============================  ==============  ===========  ==========  ==========  =========
+
+The scan slack in ``func`` and ``mbist`` covers bit 11 as well. The tightest
+ports are ``res_ready`` for setup, whose path ends at the result registers
+behind their select, and ``hit_data`` for hold, at 9.9 ps on ``hit_data[66]``.
 
 Flat timing
------------
+~~~~~~~~~~~
 
-``make flat-timing`` times the block flat across both levels. The top's
-netlist is read with the routed netlists of ``gcb_tile`` and ``gcb_finder``,
-so that ``u_tile0`` to ``u_tile3`` and ``u_finder`` are their gates and not
-their timing views. The partitions' extracted parasitics are read under every
-instance, and the top's own under the top. The top's constraints of ``func``,
-``mbist`` and ``shift`` apply, with each partition's own case analysis on its
-port registers and its 10% derate on the SRAMs. Port budgets count from the
-mean clock arrival at the top's own registers, as in the top's timing on the
-views. Setup is timed at SS and hold at SS and FF, one corner a session. The
-run writes the worst slack, the total negative slack and the ten worst paths
-of each check into ``build/flat/``, with a table beside the top's timing on
-the views and each partition's own.
+``make flat-timing`` times the block flat across both levels, with the routed
+netlists and extracted parasitics of ``gcb_tile`` and ``gcb_finder`` under
+every instance in place of their views. The top's constraints of each mode
+apply, with each partition's own case analysis on its port registers and its
+10% derate on the SRAMs, and port budgets count from the mean clock arrival at
+the top's own registers, as in the top's timing on the views. Setup is timed
+at SS and hold at SS and FF, one corner a session. The run fails on negative
+slack, on a missing file, on a partition instance that is not linked to its
+netlist, and on a loaded driver without parasitics. Where the flow's
+extraction of the top is missing, ``make signoff`` gives it the sign-off
+command's extraction instead (``FLAT_TOP_SPEF``). Before the top is routed,
+its parasitics are estimated from its placement, and such a run ends with an
+error even where every slack is met.
 
-The run fails on negative slack, on a file that is missing, on an instance of
-a partition that is not linked to its netlist, and on any driver with a load
-that has no parasitics. ``FLAT_STAGE`` names the top's stage (default
-``8_finish``). Before the top is routed its parasitics are estimated from its
-placement, and the report says so. Such a run is no sign-off result and ends
-with an error even where every slack is met.
+On the layout of route-8 (commit 90db6ea) with the flow's own extraction the
+run passes. Worst slack in ps:
 
-A run on the top's clock-tree database (``make flat-timing FLAT_STAGE=6_cts``
-at commit baeabd9) has the top's parasitics estimated, so its figures are
-estimates. Worst slack in ps:
+================  ======  ========  ===========  =============  ============  ==========  ============
+check             flat    flat,     flat, at     flat, at       top on views  tile alone  finder alone
+                          at top    the tiles    the finder
+================  ======  ========  ===========  =============  ============  ==========  ============
+setup SS, func    17.6    17.6      37.2         36.6           16.6          27.3        36.6
+setup SS, mbist   17.6    17.6      37.2         36.6           15.9          27.3        36.6
+setup SS, shift   741.5   741.5     5,396.2      5,599.3        741.5
+hold SS, func     25.0    25.0      43.5         42.5           25.0          38.2        42.5
+hold SS, shift    25.0    25.0      43.5         42.5           25.0
+hold FF, func     9.5     9.5       18.3         18.3           11.2          9.4         18.3
+hold FF, shift    11.2    11.2      18.3         18.3           11.2
+================  ======  ========  ===========  =============  ============  ==========  ============
 
-================  ======  ===========  ============  =============  ============  ==========  ============
-check             flat    flat, top    flat, tiles   flat, finder   top on views  tile alone  finder alone
-================  ======  ===========  ============  =============  ============  ==========  ============
-setup SS, func    27.3    27.3         45.8          36.6           27.3          45.8        36.6
-hold SS, func     24.8    24.8         39.3          42.5           24.8          39.3        42.5
-hold FF, func     10.2    10.2         15.2          18.3           10.2          15.2        18.3
-hold SS, shift    24.8    24.8         39.3          42.5           24.8
-hold FF, shift    10.2    10.2         15.2          18.3           10.2
-================  ======  ===========  ============  =============  ============  ==========  ============
-
-``mbist`` gives the ``func`` figures. A column of a level counts the paths
-that end at its registers. The flat figures equal the top's on the
-partitions' views and each partition's own, because the views are written
-with the partitions' clocks propagated and so hold their insertion delay.
-An earlier run, on views written with ideal clocks, had hold failing by 29.5
-ps at FF on paths into the partitions and by 127.5 ps in ``shift`` between the
-register port's and the core's registers, which the flow did not repair in
-that mode. Both causes are fixed in the flow (views with propagated clocks,
-and ``shift`` among the top's repair modes).
-
-The flow's extraction refuses the routed top while its layout has shorts, so
-``make flat-timing`` at ``8_finish`` fails on the missing file. With
-``FLAT_TOP_SPEF`` naming the sign-off command's extraction of the same layout
-(commit 97ebb91, the top's layout of commit baeabd9), the run gives setup
--52.8 ps at SS from ``res_ready`` into the collector's output register, where
-sign-off on the views reads -41 ps, and hold +25.1 ps at SS and +10.0 ps at FF
-in every mode. The partitions' paths time as in the partitions alone.
-``make signoff`` passes that file when the flow's own is missing.
-
-In ``make signoff`` at commit c9a2b70 the same run on the sign-off command's
-extraction of that build's top gave, in ps:
-
-================  ======  ===========  ============  =============  ==========  ============
-check             flat    flat, top    flat, tiles   flat, finder   tile alone  finder alone
-================  ======  ===========  ============  =============  ==========  ============
-setup SS, func    -45.8   -45.8        45.8          36.6           45.8        36.6
-hold SS, func     21.5    21.5         39.3          42.5           39.3        42.5
-hold FF, func     9.7     9.7          15.2          18.3           15.2        18.3
-hold FF, shift    10.4    10.4         15.2          18.3
-================  ======  ===========  ============  =============  ==========  ============
-
-Sign-off on the views reads -32 ps for the same setup miss from
-``res_ready`` and +10.4 ps of hold. The run fails on the setup miss.
-
-With the collector's skid register (commit e18e7a1), the run on the flow's own
-extraction of the top of commit 3256bc4 (flow of commit dbca21d) passes, in
-ps:
-
-================  ======  ===========  ============  =============  ============  ==========  ============
-check             flat    flat, top    flat, tiles   flat, finder   top on views  tile alone  finder alone
-================  ======  ===========  ============  =============  ============  ==========  ============
-setup SS, func    17.6    17.6         37.2          36.6           16.6          27.3        36.6
-hold SS, func     25.0    25.0         43.5          42.5           25.0          38.2        42.5
-hold FF, func     9.5     9.5          18.3          18.3           11.2          9.4         18.3
-hold FF, shift    11.2    11.2         18.3          18.3           11.2
-================  ======  ===========  ============  =============  ============  ==========  ============
-
-The tile's own column reads its flow's figures, under which sign-off reads
-+45.9 ps of setup and +13.2 ps of hold.
-
-The run on the top of commit 90db6ea, whose ECO stage routed 12 detoured nets
-again, gave the same figures in every column: the nets lie off the worst
-paths.
+``mbist`` gives the ``func`` figures for hold. The columns of the top on the
+views and of each level alone read the flow's own reports, under which the
+sign-off command reads +45.9 ps of setup and +13.2 ps of hold in the tile.
 
 Clocks and resets
 -----------------
 
-``clk`` must be 1.042 GHz or slower. ``reg_clk`` and ``scan_clk`` are
-asynchronous to it. ``rst_n`` and ``reg_rst_n`` may be asserted and released
-at any time. They are synchronized inside, and must stay low for at least 8
-``clk`` and 4 ``reg_clk`` cycles, with the clock running. A core reset alone
-loses the events in flight and leaves the register port working; a register
-port reset alone leaves the event stream running.
+The three clocks are asynchronous to each other. Every path between ``clk``
+and ``reg_clk`` passes a two-flip-flop synchronizer or carries data held
+stable across one, and ``scan_clk`` runs alone. The table gives each clock's
+mean arrival at the top's own registers in signoff-14. The partitions'
+registers are balanced to the same mean (433 to 435 ps at SS in the tiles,
+Partition port budgets).
+
+============  ==========  ==================================  ===============================
+clock         period      registers                           mean arrival, SS / TT / FF (ps)
+============  ==========  ==================================  ===============================
+``clk``       0.9596 ns   every core register and the 44      430.2 / 329.3 / 272.4
+              at least    SRAMs, in ``func`` and ``mbist``
+``reg_clk``   20 ns       the register port's 79 ``reg_clk``  139.4 / 102.9 / 82.6
+                          registers
+``scan_clk``  10 ns       every register, in ``shift``        399.4 / 300.8 / 245.8
+============  ==========  ==================================  ===============================
+
+Both resets are active low, may be asserted and released at any time, and are
+synchronized inside by two flip-flops in their own domain. Each must be held
+for its minimum length with its clock running. ``test_mode`` high holds both
+inactive. The bench's ``resets`` run applies each alone and both together at
+these lengths, and passed in signoff-14.
+
+=============  ==================  ===================================================
+reset          minimum length      effect
+=============  ==================  ===================================================
+``rst_n``      8 ``clk`` cycles    takes effect 4 cycles after it falls. ``hit_ready``
+                                   and ``res_valid`` are low until 4 cycles after it
+                                   rises, and ``hit_ready`` rises within 8. Events in
+                                   flight are lost. The register port keeps working,
+                                   and a request pending at the end is taken after it.
+``reg_rst_n``  4 ``reg_clk``       ``reg_ack`` and ``reg_rdata`` are low from the third
+               cycles              ``reg_clk`` edge after it falls. The event stream
+                                   keeps running, and a request that the core had
+                                   taken completes without its acknowledge.
+=============  ==================  ===================================================
 
 Test
 ----
 
-``test_mode`` high selects ``scan_clk`` for every register, holds both resets
-off and must stay constant during a test. In shift, ``scan_en`` high shifts
-64 chains from ``scan_in[i]`` to ``scan_out[i]``. ASAP7's scan flip-flop has
-only an inverted output, so every chain inverts its data an odd or even number
-of times, as the chain order report of the scan stage gives.
+The memory test runs in functional operation (``test_mode`` and ``scan_en``
+low) at the core clock, started and read through the register port
+(Laredo-GCB interface, Registers). The chip should run it after each power-up
+and before data taking.
 
-The memory test is started through the register port and runs at the core
-clock, with pass, the failing macro and one signature per partition readable
-afterwards. The chip should run it after each power-up and before data
-taking.
+1. Write ``MBIST_GROUPS`` if fewer than all five groups are to run (reset
+   value 0x1F), then write 1 to ``CONTROL.MBIST_START``.
+2. The block closes ``hit_ready`` at the next event boundary, finishes the
+   events it holds and runs the groups in turn. The full test took 15,423
+   ``clk`` cycles in signoff-14's bench.
+3. Read ``STATUS`` until ``MBIST_DONE`` is 1, then ``MBIST_PASS``,
+   ``MBIST_FAIL`` (lowest failing macro, 63 for none), ``MBIST_FAIL_LO`` and
+   ``MBIST_FAIL_HI``, ``MBIST_SIG0`` to ``MBIST_SIG4`` and ``MBIST_CYCLES``.
+   The fault-free signatures are 0x11762F11 for group 0 and 0x9983F49E for
+   groups 1 to 4.
+4. The block then stands as after a core reset, with the weight table 0 until
+   the next ``COMMIT``.
 
-Power
------
+Scan uses ``test_mode`` high, which puts ``scan_clk`` on the root
+multiplexer of both clock trees and holds both resets off, and ``scan_en``
+high, which shifts 64 chains from ``scan_in[i]`` to ``scan_out[i]``. The kit's
+scan flip-flop has only an inverted output, so a chain of odd length returns
+its data inverted.
 
-The block's grid runs from M1 to M9. M8 and M9 carry the top-level straps,
-2.0 um wide at 7.2 um for each net, and are fed from the chip's bump array
-above the block: 10 x 5 bumps at 43.2 um with 16 um pads, VDD and VSS
-alternating (the specification, Bump map). A pad must cover the M9 straps of
-its net along its full height. The partitions have their power pins on M6 and
-are joined by the top's M7 grid. The static IR-drop
-budget is 3% per rail, 1% inside a partition and 2% at the top level.
+=============  ================  ===========================================
+bits           owner             flip-flops per chain
+=============  ================  ===========================================
+0 to 10        top, ``clk``      409 or 410
+11             top, ``reg_clk``  79
+12 to 51       ``u_tile0`` to    408 or 409, ten chains a tile from bit
+               ``u_tile3``       ``12 + 10*t``
+52 to 63       ``u_finder``      392 or 393
+=============  ================  ===========================================
+
+``make scan-sim`` shifted every chain of the assembled finished netlist with
+the lengths and polarities above and passed on the build of route-8.
+
+A test session runs in this order:
+
+1. Both resets at their minimum lengths with all clocks running and
+   ``test_mode`` low.
+2. The memory test, and every status and signature read out, since the status
+   registers are on the scan chains.
+3. Stop ``clk``, ``reg_clk`` and ``scan_clk`` low, raise ``test_mode`` and
+   ``scan_en``, then shift on ``scan_clk``.
+4. Stop the clocks again, lower ``test_mode``, restart them and apply both
+   resets before functional use.
+
+``test_mode`` and ``scan_en`` are held constant in every timed mode, and the
+clock multiplexers are plain multiplexers, so both change only while the
+clocks are stopped. Only the shift is timed, and a capture cycle with
+``scan_en`` low in test mode is not.
+
+Power and bumps
+---------------
+
+The block has one supply net pair, ``VDD`` and ``VSS``. The top's grid runs
+M7 over everything and M8 and M9 straps 2.0 um wide at 7.2 um for each net,
+and joins the partitions' M6 supply pins. It is fed from the chip's bump
+array above the block (Laredo-GCB specification, Bump map).
+
+==================  ==========================================================
+item                value
+==================  ==========================================================
+bumps               10 x 5 at 43.2 um in x and y, 25 ``VDD`` and 25 ``VSS``,
+                    alternating along every row and column
+pad                 16 um square, touching only the M9 straps of its own net
+                    that lie wholly under it
+first bump          ``VDD`` at (12.528, 17.010) um
+power, TT           386.1 mW in the workload run (signoff-14), of which
+                    85.0 mW in each tile (signoff-10), 30.6 mW in the finder
+                    (signoff-12) and 15.4 mW in the top's own cells
+==================  ==========================================================
+
+The static IR-drop limit of 3% per rail is shared as 1% inside a partition
+and 2% at the top, since the two add. The sign-off takes the feed points of
+each bump as ideal sources, and 1.5 mW for each two-port and 2.0 mW for each
+single-port macro.
+
+==================  ======  =======  =======  ==========================
+level               share   VDD      VSS      run
+==================  ======  =======  =======  ==========================
+``gcb_tile``        1%      0.572%   0.582%   signoff-10, commit 3256bc4
+``gcb_finder``      1%      0.803%   0.846%   signoff-12, commit 3256bc4
+``laredo_gcb``      2%      1.710%   1.456%   signoff-14, commit 90db6ea
+tile and top        3%      2.282%   2.038%   sum
+finder and top      3%      2.513%   2.302%   sum
+==================  ======  =======  =======  ==========================
+
+The top's worst drops lie in the hub channel between the tile rows, at
+(232.1, 107.7) um on ``VDD`` and (277.9, 99.9) um on ``VSS``.
+
+Known limits
+------------
+
+Hit arrival window
+  The block holds one event per 624 cycles only while each event's hits
+  arrive within 511 cycles of its first hit, against the 550 cycles of the
+  specification. With hits spread over 550 cycles ``hit_ready`` holds off an
+  offered hit in 123 cycles of eight events (the bench's ``arrival`` run on
+  the RTL of commit 3256bc4 with the bench of commit af46706). No hit is
+  lost, and slower arrival is met with backpressure. The miss is pending.
+
+SRAM views
+  The kit's SRAMs have typical Liberty only. Every figure that passes through
+  them, at any corner, is an estimate that carries a derate of 10% on their
+  cell delays, and their power is taken as 1.5 or 2.0 mW each. No path
+  between the block's ports and its registers passes through an SRAM.
+
+Routing headroom at the crossing
+  The top's global route after repair is over capacity on 18 gcell edges at
+  the crossing of the channels, 15 of them in the gcell columns of the M5
+  strap pair east of the crossing (route-8, commit 90db6ea). Detailed routing
+  closes there without a marker, but an ECO near the centre of the tile block
+  has little room. The miss is pending.
 
 Targets outside sign-off
 ------------------------
 
-``make check-targets`` holds the finished layouts to the targets of the
-specification that the sign-off command does not measure. It reads each
-level's ``8_finish`` netlist and DEF, runs the floorplan check on them, and
-takes the IR drop from the sign-off reports under the folders named by
-``CHECK_REPORTS`` (default ``build/signoff``). A report counts only if one of
-its inputs is the level's present layout. A figure that cannot be found
-fails.
-
-=============================  ==================================================
-target                         measured on
-=============================  ==================================================
-SLVT share of each level       the level's netlist
-placed cells of the chip       the netlists, each partition once for every copy
-                               (reported against the estimate, no limit)
-SRAM macros of the chip        the netlists
-scan chains                    the floorplan check of each level: count, longest
-                               chain, and no chain leaving its partition
-starting utilization           the floorplan check of each partition
-channels between partitions    the floorplan check of the top
-static IR drop                 each level's sign-off report: its own share, and
-                               each partition's drop added to the top's, per rail
-=============================  ==================================================
-
-``make check-targets-selftest`` runs the check on a copy of the tile's
-sign-off report, on a copy whose drop figures are raised to 1.4%, and on a
-folder without reports. It passes only if the tile's drop passes on the first
-and fails on the other two.
+``make check-targets`` holds the finished layouts and the sign-off reports
+under ``CHECK_REPORTS`` (default ``build/signoff``) to the targets that the
+sign-off command does not measure: SLVT share of each level, placed cells and
+SRAM macros of the chip, scan chains, starting utilization, channel widths,
+and each level's IR drop with the partitions' drop added to the top's per
+rail. A report counts only if one of its inputs is the level's present
+layout, and a figure that cannot be found fails. ``make
+check-targets-selftest`` runs the check on copies of the tile's report, as
+found and with its drop raised to 1.4%, and on a folder without reports, and
+passes only if the first passes and the other two fail. On the reports of
+signoff-10, signoff-12 and signoff-14 the check passed on 19 targets.
