@@ -29,13 +29,16 @@ define sign
 endef
 
 # synthesis
-views_of = $(wildcard $(foreach block,$(call boxes_of,$1),$(BUILD)/$(block)/$(block)_ss.lib))
+# the top synthesizes on its partitions' slow views, which are made first; a test for their presence once let a
+# clean build synthesize the top on bare black boxes
+views_of = $(foreach block,$(call boxes_of,$1),$(BUILD)/$(block)/$(block)_ss.lib)
 synth_inputs = $(call rtl_of,$1) $(wildcard constraints/$1/*.sdc) tools/synth.tcl tools/tools.mk $(call views_of,$1)
 
 $(addprefix synth-,$(LEVELS)): synth-%: $(BUILD)/%/1_synth.v
 
 $(BUILD)/%/1_synth.sig: FORCE
 	$(call sign,$@,$(call synth_inputs,$*))
+$(BUILD)/laredo_gcb/1_synth.sig: $(call views_of,laredo_gcb)
 
 # one synthesis at a time, as each takes all of its threads
 $(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.sig
