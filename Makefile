@@ -377,3 +377,6 @@ $(addprefix early-,$(LEVELS)): early-%:
 ci: $(CI_TARGETS)
 
 FORCE:
+
+# hand-off views of the top, which use the rules above
+include mk/handoff.mk
