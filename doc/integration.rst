@@ -18,39 +18,53 @@ Views
 -----
 
 ``make handoff`` writes the views under ``build/handoff/`` from the finished
-layouts. None of them is committed. The file names and sources below are to
-be confirmed when that target lands.
+layouts and reads each back in a fresh timer session. None of them is
+committed.
 
 ==================  ====================================  ===========================================
 view                file under ``build/handoff/``         written from
 ==================  ====================================  ===========================================
-merged GDS          ``laredo_gcb.gds``                    the top's finished layout, with the kit's
-                                                          cells and the partitions' own GDS merged in
-LEF abstract        ``laredo_gcb.lef``                    the top's finished database, with every
-                                                          layer up to M9 blocked but for a gap at
-                                                          each signal pin and supply pins on M9
+merged GDS          ``laredo_gcb.gds``                    a copy of the top's finished GDS, which
+                                                          holds the kit's cells and the partitions'
+                                                          own GDS
+LEF abstract        ``laredo_gcb.lef``                    the top's finished database, every layer
+                                                          from M1 to M9 blocked but for a gap at each
+                                                          signal pin, and the M9 supply pins open
 Liberty, SS, TT,    ``laredo_gcb_ss.lib``,                the top's finished database and extraction
 FF                  ``laredo_gcb_tt.lib``,                on the partitions' views of the same
-                    ``laredo_gcb_ff.lib``                 corner, with the ``func`` constraints, one
-                                                          corner a session
-hierarchical        ``laredo_gcb.v``, ``gcb_tile.v``,     the finished netlist of each level, the top
-netlist             ``gcb_finder.v``                      instantiating ``gcb_tile`` and
+                    ``laredo_gcb_ff.lib``                 corner, with the ``func`` constraints
+                                                          without ``set_driving_cell``, one corner a
+                                                          session
+hierarchical        ``laredo_gcb.v``, ``gcb_tile.v``,     copies of each level's finished netlist,
+netlist             ``gcb_finder.v``                      the top instantiating ``gcb_tile`` and
                                                           ``gcb_finder`` by module name
-SPEF per level      ``LEVEL_CORNER.spef``, LEVEL one of   the flow's extraction of each level's
-and extraction      ``laredo_gcb``, ``gcb_tile``,         finished layout
-corner              ``gcb_finder``, CORNER one of
-                    ``ss``, ``tt``, ``ff``
-SDC per mode        ``laredo_gcb_func.sdc``,              the top's constraints of the mode as read
-                    ``laredo_gcb_mbist.sdc``,             on the extracted layout, with the reference
-                    ``laredo_gcb_shift.sdc``              register of each port budget resolved
+SPEF                ``laredo_gcb.spef``,                  copies of the flow's extraction of each
+                    ``gcb_tile.spef``,                    level's finished layout
+                    ``gcb_finder.spef``
+SDC per mode        ``laredo_gcb_func.sdc``,              the timer's own ``write_sdc`` after reading
+                    ``laredo_gcb_mbist.sdc``,             the top's constraints of the mode on the
+                    ``laredo_gcb_shift.sdc``              extracted layout at SS
+read-back report    ``readback.txt``                      the read-back of every view above
 ==================  ====================================  ===========================================
 
-The Liberty views are written without ``set_driving_cell``, so that the clock
-pin's driver does not enter every arc, and with the clocks propagated, so
-that they hold the insertion delay. The kit's extraction rules serve every
-corner, so the three SPEF files of a level hold the same values. The kit's
-SRAM macros have no layout, and the merged GDS holds the 44 instances as
-empty cells.
+The kit has one set of extraction rules, which serves every timing corner, so
+each level has one SPEF. The Liberty views hold the clocks propagated, so
+that they carry the insertion delay, and time ``func`` only: they have no
+``scan_clk`` arcs, and the two exceptions between ``clk`` and ``reg_clk`` are
+left out of them, which makes those arcs slightly pessimistic. Every port
+delay in the SDC files is a plain number with ``-reference_pin`` on one of
+the top's registers, so the files read with the block's netlist and without
+the sign-off command. The kit's SRAM macros have no layout, and the merged
+GDS holds the 44 instances as empty cells.
+
+The read-back fails if a view is missing, if the netlist does not link with
+the partitions' and the kit's cells, if a net with a load has no parasitics
+(13 outputs of the top that drive nothing have none, and pass), if a port
+delay is not a number or an SDC names an unknown object, if the GDS does not
+hold the netlist's partitions and macros, or if the LEF, the three Liberty
+views and the netlist differ in a pin's name or direction. ``make
+handoff-selftest`` damages a copy of five views in turn and passes only if
+the read-back fails on each.
 
 Pins
 ----
