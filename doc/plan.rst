@@ -727,6 +727,37 @@ estimate and carries a 10% derate. The kit has no usable behavioral model of
 these macros, so ``rtl/macros/`` holds the project's own, with the LEFs' pins:
 a read returns the word at the clock edge, one cycle after the address.
 
+Size
+----
+
+The requirements estimate 20,000 cells for each tile, 20,000 for the finder
+and 13,000 for the top's own logic, about 113,000 placed cells with four
+tiles. At 6 distance units the design synthesizes to 103,397 cells and is
+placed as 132,273, 17% over the estimate. The figures are those of the clean
+``make signoff`` run recorded in runs/ (Clean sign-off run); ``make
+counts`` and ``make placed-counts`` give them.
+
+===============  ========  ===========  ======  ==========  =====  ======  =====  =====  ======
+level            estimate  synthesized  placed  clock tree  hold   repair  port   ties   other
+                                                                           buffers
+===============  ========  ===========  ======  ==========  =====  ======  =====  =====  ======
+``gcb_tile``     20,000    16,964       21,471  131         2,003  1,776   90     639    -132
+``gcb_finder``   20,000    19,573       21,424  124         563    1,081   123    0      -40
+top's own        13,000    15,968       24,965  212         3,842  4,712   229    0      2
+chip, 4 tiles    113,000   103,397      132,273
+===============  ========  ===========  ======  ==========  =====  ======  =====  =====  ======
+
+Placement adds 28% to the synthesized count, almost all of it buffers. Hold
+repair adds 2,003 cells in each tile, 1,220 of them on paths from its input
+ports, whose minimum outside delay is 0 (Partition port budgets), and 3,842 at
+the top. Repair of setup, slew and fan-out adds 1,776 cells in each tile and
+4,712 at the top, where the wires between the partitions run up to 250 um.
+The tile's ties hold unused macro pins, and other is what remains after the
+cells that repair removed or remapped. Distance units move size most: the
+first synthesis of the finder with 6 units gave 24,810 cells
+(runs/synthesis.rst), and the finder now stands at 19,573 after its RTL was
+reworked for timing, against the estimate of 20,000 for 8 units.
+
 Floorplan
 ---------
 
