@@ -752,11 +752,11 @@ repair adds 2,003 cells in each tile, 1,220 of them on paths from its input
 ports, whose minimum outside delay is 0 (Partition port budgets), and 3,842 at
 the top. Repair of setup, slew and fan-out adds 1,776 cells in each tile and
 4,712 at the top, where the wires between the partitions run up to 250 um.
-The tile's ties hold unused macro pins, and other is what remains after the
-cells that repair removed or remapped. Distance units move size most: the
-first synthesis of the finder with 6 units gave 24,810 cells
-(runs/synthesis.rst), and the finder now stands at 19,573 after its RTL was
-reworked for timing, against the estimate of 20,000 for 8 units.
+The tile's ties drive the write masks of its macros, one tie a bit, and other
+is what remains after the cells that repair removed or remapped. Distance
+units move size most, and 6 units keep the finder under the estimate made
+for 8. The first synthesis, of earlier RTL, gave 24,373 cells for the tile
+and 24,810 for the finder (runs/synthesis.rst).
 
 Floorplan
 ---------
