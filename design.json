@@ -80,7 +80,8 @@
       "+test=mbist_traffic",
       "+test=cases",
       "+test=onebank",
-      "+test=regs"
+      "+test=regs",
+      "+test=timing"
     ]
   },
   "spec": "doc/plan.rst",

@@ -218,6 +218,12 @@ package gcb_tb_model_pkg;
     return index < 2 ? 32 : 28;
   endfunction
 
+  function automatic int macro_words(input int index);
+    if (index >= FINDER_MACROS)
+      return 128;
+    return index < 2 ? 256 : 64;
+  endfunction
+
   function automatic int group_words(input int group);
     return group == 0 ? 256 : 128;
   endfunction

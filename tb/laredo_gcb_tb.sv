@@ -1003,6 +1003,90 @@ module laredo_gcb_tb;
       fail($sformatf("%s: MBIST_CYCLES %0d, expected at least %0d and under 40000", what, mbist_last_cycles, least));
   endtask
 
+  // The finder's four macros and the first of tile 0 are traced through a memory test.
+  localparam int TRACED_MACROS = FINDER_MACROS + 1;
+
+  // March C- as the specification gives it for one macro: the order of reads and writes, their addresses
+  // and the words written
+  function automatic gcb_fault_pkg::access_t make_access(input int index, input bit write, input int address,
+                                                          input logic [63:0] data);
+    gcb_fault_pkg::access_t access;
+    access.macro = index;
+    access.write = write;
+    access.address = address;
+    access.data = write ? data : '0;
+    return access;
+  endfunction
+
+  function automatic void march_accesses(input int index, output gcb_fault_pkg::access_t want[$]);
+    int words;
+    logic [63:0] mask;
+    want = {};
+    words = macro_words(index);
+    mask = macro_width(index) == 64 ? '1 : (64'd1 << macro_width(index)) - 64'd1;
+    for (int background = 0; background < 2; background++) begin
+      logic [63:0] zero;
+      logic [63:0] one;
+      zero = background != 0 ? 64'h5555_5555_5555_5555 & mask : 64'd0;
+      one = ~zero & mask;
+      for (int element = 0; element < 6; element++) begin
+        for (int step = 0; step < words; step++) begin
+          int address;
+          address = (element == 3 || element == 4) ? words - 1 - step : step;
+          if (element != 0)
+            want.push_back(make_access(index, 1'b0, address, '0));
+          if (element == 0 || element == 2 || element == 4)
+            want.push_back(make_access(index, 1'b1, address, zero));
+          else if (element == 1 || element == 3)
+            want.push_back(make_access(index, 1'b1, address, one));
+        end
+      end
+    end
+  endfunction
+
+  function automatic string access_text(input gcb_fault_pkg::access_t access);
+    if (!access.write)
+      return $sformatf("read of %0d", access.address);
+    return $sformatf("write of %h to %0d", access.data, access.address);
+  endfunction
+
+  task automatic trace_macros();
+    string suffixes[$];
+    for (int index = 0; index < TRACED_MACROS; index++)
+      suffixes.push_back(macro_path(index));
+    gcb_fault_pkg::trace_start(suffixes);
+  endtask
+
+  // Every access of the traced macros from the idle block to the end of a test: March C- alone for a
+  // macro of a group that ran, nothing for the others. A collar leaves its macros idle before its start
+  // and after its last read.
+  task automatic check_march_trace(input logic [4:0] groups, input string what);
+    gcb_fault_pkg::access_t traced[$];
+    gcb_fault_pkg::trace_stop();
+    gcb_fault_pkg::trace_read(traced);
+    for (int index = 0; index < TRACED_MACROS; index++) begin
+      gcb_fault_pkg::access_t want[$];
+      gcb_fault_pkg::access_t seen[$];
+      int first_wrong;
+      if (groups[macro_group(index)])
+        march_accesses(index, want);
+      foreach (traced[k])
+        if (traced[k].macro == index)
+          seen.push_back(traced[k]);
+      first_wrong = -1;
+      for (int k = 0; k < want.size() && k < seen.size() && first_wrong < 0; k++)
+        if (seen[k].write != want[k].write || seen[k].address != want[k].address || seen[k].data !== want[k].data)
+          first_wrong = k;
+      if (first_wrong < 0 && seen.size() != want.size())
+        first_wrong = want.size() < seen.size() ? want.size() : seen.size();
+      if (first_wrong >= 0)
+        fail($sformatf("%s: %s saw %0d accesses where March C- makes %0d, first differing at access %0d: expected %s, seen %s",
+                       what, macro_path(index), seen.size(), want.size(), first_wrong,
+                       first_wrong < want.size() ? access_text(want[first_wrong]) : "none",
+                       first_wrong < seen.size() ? access_text(seen[first_wrong]) : "none"));
+    end
+  endtask
+
   // One stuck bit in each macro in turn, with only its group enabled. The mask is written and the length of the
   // test checked once for each group, because a fault changes neither.
   task automatic run_fault_sweep();
@@ -1017,8 +1101,12 @@ module laredo_gcb_tb;
       if (first)
         reg_write_word(MBIST_GROUPS, 32'(1 << group));
       plant_fault(index, sweep_bit(index), sweep_value(index));
+      if (index == FINDER_MACROS)
+        trace_macros();
       run_mbist(5'(1 << group), status, 1'b1);
       clear_fault();
+      if (index == FINDER_MACROS)
+        check_march_trace(5'(1 << group), what);
       check_mbist_fault(status, index, what);
       check_signatures(5'(1 << group), group, SWEEP_SIGNATURE[index], what);
       if (first) begin
@@ -1118,7 +1206,9 @@ module laredo_gcb_tb;
     wait_idle(5000);
 
     reg_expect(MBIST_GROUPS, 32'h1F, "group mask after reset");
+    trace_macros();
     run_mbist(5'h1F, status);
+    check_march_trace(5'h1F, "first test");
     check_mbist_pass(status, "first test", 1'b1);
     check_mbist_cycles(5'h1F, "first test");
     full_cycles = mbist_last_cycles;
@@ -1414,6 +1504,91 @@ module laredo_gcb_tb;
     one_bank_event(256);
     wait_idle(40000);
     check_event_count("one bank");
+  endtask
+
+  // The timing run's stimulus comes from its own generator, so that it is the same in every simulator.
+  int unsigned fixed_state;
+
+  function automatic int unsigned fixed_next();
+    fixed_state = fixed_state ^ (fixed_state << 13);
+    fixed_state = fixed_state ^ (fixed_state >> 17);
+    fixed_state = fixed_state ^ (fixed_state << 5);
+    return fixed_state;
+  endfunction
+
+  function automatic hit_t fixed_hit();
+    logic [127:0] features;
+    logic [31:0] place;
+    for (int j = 0; j < 4; j++)
+      features[32*j +: 32] = fixed_next();
+    place = fixed_next();
+    return make_hit(place[7:0], place[15:8], place[23:16], features);
+  endfunction
+
+  function automatic void fixed_event(input int count, input longint due);
+    for (int n = 0; n < count; n++)
+      queue_hit(fixed_hit(), n == count - 1, due);
+  endfunction
+
+  // cycle of each event's res_last from the start of the timing run, as the RTL of commit af46706 gave it
+  localparam int TIMING_EVENTS = 24;
+  localparam int TIMING_LAST [TIMING_EVENTS] = '{
+    39, 340, 641, 942, 1243, 1562, 1872, 2182,
+    2492, 2895, 3299, 3701, 4104, 4508, 4937, 5337,
+    5741, 6144, 6549, 6951, 8811, 9397, 9488, 9513
+  };
+
+  // Fixed events at fixed cycles, each res_last against the cycle the design gave it. Small events into the
+  // idle block, at every phase of the crossbar's tie-break turn, then full events back to back.
+  task automatic run_timing();
+    table_t weights;
+    longint start;
+    longint due;
+    string seen;
+    int first_wrong;
+
+    fixed_state = 32'h2545_F491;
+    for (int j = 0; j < 16; j++) begin
+      logic [7:0] w;
+      w = 8'(fixed_next());
+      weights[8*j +: 8] = w == 8'd0 ? 8'd1 : w;
+    end
+    commit_table(weights);
+    ready_percent = 100;
+    res_last_cycles = {};
+
+    // the turn steps every cycle from the core reset, so the start is taken at one phase of it
+    start = (cycle / 6 + 20) * 6;
+    due = start;
+    for (int k = 0; k < 8; k++) begin
+      fixed_event(k < 5 ? 1 : k - 3, due);
+      due += 301;
+    end
+    for (int k = 0; k < 12; k++) begin
+      fixed_event(k < 6 ? 5 : 8, due);
+      due += 403;
+    end
+    fixed_event(256, due);
+    fixed_event(256, due);
+    fixed_event(40, due);
+    fixed_event(9, due);
+    wait_idle(40000);
+
+    if (res_last_cycles.size() != TIMING_EVENTS) begin
+      fail($sformatf("timing: %0d events delivered, expected %0d", res_last_cycles.size(), TIMING_EVENTS));
+      return;
+    end
+    seen = "";
+    first_wrong = -1;
+    foreach (res_last_cycles[k]) begin
+      seen = {seen, $sformatf(" %0d", res_last_cycles[k] - start)};
+      if (res_last_cycles[k] - start != longint'(TIMING_LAST[k]) && first_wrong < 0)
+        first_wrong = k;
+    end
+    if (first_wrong >= 0)
+      fail($sformatf("timing: res_last of event %0d at cycle %0d, expected %0d; all events:%s",
+                     first_wrong, res_last_cycles[first_wrong] - start, TIMING_LAST[first_wrong], seen));
+    check_event_count("timing");
   endtask
 
   // The core lets go of a request once the request, dropped half a reg_clk cycle after reg_ack rose, has
@@ -2046,6 +2221,7 @@ module laredo_gcb_tb;
       "cases": run_cases();
       "onebank": run_onebank();
       "regs": run_regs();
+      "timing": run_timing();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -9,12 +9,19 @@ module fakeram7_256x32 (
 
   logic [31:0] mem [0:255];
 
+  // the instance path, for the fault and trace hooks
+  string path;
+
+  initial path = $sformatf("%m");
+
   always_ff @(posedge clk) begin
     if (ce_in) begin
+      if (gcb_fault_pkg::tracing)
+        gcb_fault_pkg::note_access(path, we_in, int'(addr_in), 64'(wd_in));
       if (we_in)
         mem[addr_in] <= wd_in;
       else
-        rd_out <= 32'(gcb_fault_pkg::corrupt($sformatf("%m"), 64'(mem[addr_in])));
+        rd_out <= 32'(gcb_fault_pkg::corrupt(path, 64'(mem[addr_in])));
     end
   end
 
