@@ -77,3 +77,7 @@ trial-23,2026-12-26,90db6ea,laredo_gcb,7_eco,,,,2,,,,ECO on the route of trial-2
 signoff-14,2026-12-26,90db6ea,laredo_gcb,signoff,28.5,0.0,9.9,18,0,3913.7,24965,sign-off with --record on route-8 (runs/route_top_sixth.rst); SIGNOFF PASS (29 checks): electrical pass; power 386.1 mW; drop 1.71% VDD 1.46% VSS; levels pass; bench 31.2 s; drc 160867 markers in 16 stock-block rules in 177 windows not judged
 trial-24,2026-12-26,2c5dc8f,laredo_gcb,7_route,,,,7,,,,global route only: the M2-M5 stacks of every other rail of the hub's rows left out at each strap column outside the crossing (2932 vias and pieces); overflow after repair 7 edges (5 at the strap column x 304.4); not committed
 trial-25,2026-12-26,236c704,laredo_gcb,7_route,,,,3,,,,global route only: trial-20 with the global router's M4 adjustment at 0.10 against 0.15; overflow after repair 3 edges, all at the strap column x 272.4; not committed
+make-1,2026-12-26,af46706,laredo_gcb,1_synth,,,,,,,15986,first clean make signoff: the top was synthesized before its partitions' views existed (bare black boxes) and its layout differed from route-8; stopped after the top's build (runs/make_signoff_clean.rst)
+signoff-15,2026-12-26,e59cacb,gcb_tile,signoff,45.9,0.0,13.2,,0,3137.8,21471,clean make signoff from a fresh clone with an empty build; layout byte-identical to signoff-10's; SIGNOFF PASS (28 checks); mutants 29 of 30 and 17 of 20; bench 32.0 s
+signoff-15,2026-12-26,e59cacb,gcb_finder,signoff,41.2,0.0,17.4,,0,3511.1,21424,clean make signoff; layout byte-identical to signoff-12's; SIGNOFF PASS (28 checks); mutants 29 of 30 and 19 of 20; bench 27.6 s
+signoff-15,2026-12-26,e59cacb,laredo_gcb,signoff,28.5,0.0,9.9,18,0,3913.7,24965,clean make signoff; layout byte-identical to route-8; SIGNOFF PASS (29 checks); power 386.1 mW; drop 1.71% VDD 1.46% VSS; own checks pass but arrival (123 stall cycles); make exits 2 on arrival alone
