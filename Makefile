@@ -241,7 +241,7 @@ LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 picture-finished:
 	@test -f $(BUILD)/laredo_gcb/8_finish.gds || { echo "picture-finished: no finished top in $(BUILD)"; exit 1; }
 	$(LAYOUT_PYTHON) scripts/picture_finished.py $(BUILD)/laredo_gcb/8_finish.gds laredo_gcb $(BUILD)/laredo_gcb/8_finish.png 1600
-	convert $(BUILD)/laredo_gcb/8_finish.png -resize 800x -colors 32 PNG8:doc/layout_finished.png
+	convert $(BUILD)/laredo_gcb/8_finish.png -resize 800x -colors 32 -strip PNG8:doc/layout_finished.png
 .PHONY: picture-finished
 
 # the floorplan check of every level that has been placed

@@ -81,3 +81,6 @@ make-1,2026-12-26,af46706,laredo_gcb,1_synth,,,,,,,15986,first clean make signof
 signoff-15,2026-12-26,e59cacb,gcb_tile,signoff,45.9,0.0,13.2,,0,3137.8,21471,clean make signoff from a fresh clone with an empty build; layout byte-identical to signoff-10's; SIGNOFF PASS (28 checks); mutants 29 of 30 and 17 of 20; bench 32.0 s
 signoff-15,2026-12-26,e59cacb,gcb_finder,signoff,41.2,0.0,17.4,,0,3511.1,21424,clean make signoff; layout byte-identical to signoff-12's; SIGNOFF PASS (28 checks); mutants 29 of 30 and 19 of 20; bench 27.6 s
 signoff-15,2026-12-26,e59cacb,laredo_gcb,signoff,28.5,0.0,9.9,18,0,3913.7,24965,clean make signoff; layout byte-identical to route-8; SIGNOFF PASS (29 checks); power 386.1 mW; drop 1.71% VDD 1.46% VSS; own checks pass but arrival (123 stall cycles); make exits 2 on arrival alone
+release-1,2026-12-26,3aad4b9,gcb_tile,signoff,45.9,0.0,13.2,,0,3137.8,21471,signoff run --release on the build of signoff-15 (no stage input changed): SIGNOFF PASS (29 checks); mutants 30 of 30 and 17 of 20; bench 11.0 s (runs/release_1_0.rst)
+release-1,2026-12-26,3aad4b9,gcb_finder,signoff,41.2,0.0,17.4,,0,3511.1,21424,signoff run --release on the build of signoff-15: SIGNOFF PASS (29 checks); mutants 29 of 30 and 19 of 20; bench 12.9 s
+release-1,2026-12-26,c6817a0,laredo_gcb,signoff,28.5,0.0,9.9,18,0,3913.7,24965,signoff run --release on the build of signoff-15: SIGNOFF PASS (30 checks); mutants 30 of 30 and 19 of 20; bench 10.8 s; power 386.1 mW; drop 1.71%
