@@ -12,7 +12,8 @@ partitions in Partition port budgets.
 Figures on this page come from the top's finished layout of route-8 at commit
 90db6ea, which signoff-14 signed off, and from the partitions' layouts signed
 off at commit 3256bc4 (signoff-10 for the tile, signoff-12 for the finder),
-unless a row says otherwise.
+unless a row says otherwise. The clean ``make signoff`` of commit e59cacb
+(signoff-15) rebuilt all of them byte for byte and repeated these figures.
 
 Views
 -----
