@@ -55,9 +55,13 @@ proc measure {parasitics name} {
   return $figures
 }
 
+# hold slack under the floor counts as violated, as sign-off's extraction may read a few ps less than the router's
+set hold_floor [expr {[info exists eco_hold_floor] ? $eco_hold_floor : 0}]
+
 proc violated {figures} {
   dict for {key value} $figures {
-    if {([string match *_wns_ps $key] && $value < 0) || ([string match *_violations $key] && $value > 0)} {
+    set floor [expr {[string match *_hold_wns_ps $key] ? $::hold_floor : 0}]
+    if {([string match *_wns_ps $key] && $value < $floor) || ([string match *_violations $key] && $value > 0)} {
       return 1
     }
   }
@@ -437,8 +441,9 @@ if {[dict get $before slew_violations] || [dict get $before capacitance_violatio
 }
 
 proc misses {side} {
+  set floor [expr {$side eq "min" ? $::hold_floor : 0}]
   foreach scene [sta::scenes] {
-    if {[worst_slack -$side -scene [$scene name]] < 0} {
+    if {[worst_slack -$side -scene [$scene name]] < $floor} {
       return 1
     }
   }

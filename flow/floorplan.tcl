@@ -36,6 +36,15 @@ if {![info exists tile_master]} {
   set core_height [expr {$die_height - 2 * $core_margin_y}]
   set core_width [expr {($cell_area + $macro_area) / ($utilization * $core_height)}]
   set die_width [snap_up [expr {$core_width + 2 * $core_margin_x}] $step_x]
+
+  # The die-area goal of the sign-off limits binds as well, so a width that would pass it is
+  # rounded down instead, a step denser than the starting utilization.
+  set limits [open signoff/$design.limits.toml]
+  set goal [regexp -inline {figure = "die_area_um2"\s+max = ([0-9.]+)} [read $limits]]
+  close $limits
+  if {[llength $goal] && $die_width * $die_height > [lindex $goal 1]} {
+    set die_width [snap_down [expr {$core_width + 2 * $core_margin_x}] $step_x]
+  }
 } else {
   # top: tile block east, finder north-west, the top's own logic south-west, 2:1
   set tiles [lmap cell [get_cells -filter "ref_name == $tile_master"] { $block findInst [get_full_name $cell] }]
@@ -113,6 +122,20 @@ if {![info exists tile_master]} {
       error "floorplan: [llength $ordered] $master macros for [expr {$columns * [llength $rows]}] slots"
     }
 
+    # rows given as a count are stacked down from the north edge of the core, a row gap apart,
+    # so that the band below them is left to the wires of the south pins; 2.16 um steps keep a
+    # macro on the row pairs and its M4 pins on the tracks
+    if {[lindex $rows 0] eq "stacked"} {
+      lassign $rows - count gap
+      set macro_height [lindex [size_of [lindex $members 0]] 1]
+      set top [expr {$die_height - $core_margin_y - $macro_halo - $macro_height}]
+      set rows {}
+      for {set row 0} {$row < $count} {incr row} {
+        set rows [linsert $rows 0 [snap_down [expr {$top - $row * ($macro_height + $gap)}] 2.16]]
+      }
+      puts "floorplan: $master rows at $rows um"
+    }
+
     set slot 0
     foreach inst $ordered {
       set column [expr {$columns - 1 - $slot / [llength $rows]}]
@@ -164,6 +187,10 @@ if {![info exists tile_master] && ![info exists pin_groups]} {
   set grouped {}
   foreach {side span patterns} $pin_groups {
     lassign $span near far
+    # a span to the end stops short of the far corner
+    if {$far eq "end"} {
+      set far [expr {($side eq "bottom" ? $die_width : $die_height) - $pin_corner_avoidance}]
+    }
     set range [expr {$side eq "bottom" ? "[expr {$die_width - $far}]-[expr {$die_width - $near}]" : "$near-$far"}]
     # a pattern of three words is a bus and a range of its bits
     set ports {}

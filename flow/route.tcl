@@ -28,7 +28,9 @@ if {[info exists route_setup_buffering] && !$route_setup_buffering} {
   set buffering [expr {[info exists sizing_only_options] ? $sizing_only_options : "-skip_buffering"}]
 }
 repair_timing -setup -setup_margin $setup_margin {*}$buffering
-repair_timing -hold -hold_margin $routed_hold_margin
+if {![info exists route_hold_repair] || $route_hold_repair} {
+  repair_timing -hold -hold_margin $routed_hold_margin
+}
 detailed_placement
 file delete $report_dir/route_congestion_repaired.rpt
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repaired.rpt

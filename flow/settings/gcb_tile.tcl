@@ -1,4 +1,4 @@
-set netlist build/gcb_tile/1_synth.v
+set netlist $build_dir/1_synth.v
 set modes {func mbist}
 set sdc_pattern constraints/%s/%s.sdc
 

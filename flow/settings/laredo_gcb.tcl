@@ -1,9 +1,9 @@
-set netlist build/laredo_gcb/1_synth.v
+set netlist $build_dir/1_synth.v
 set modes {func mbist shift}
 set sdc_pattern constraints/%s/%s.sdc
 
 # partitions as hardened blocks, from their own runs
-set partition_dir [expr {[info exists ::env(PARTITION_DIR)] ? $::env(PARTITION_DIR) : "build"}]
+set partition_dir [expr {[info exists ::env(PARTITION_DIR)] ? $::env(PARTITION_DIR) : [file dirname $build_dir]}]
 set tile_master gcb_tile
 set finder_master gcb_finder
 set macro_lefs [list $partition_dir/gcb_tile/gcb_tile.lef $partition_dir/gcb_finder/gcb_finder.lef]
