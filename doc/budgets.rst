@@ -260,6 +260,79 @@ unneeded. This is an estimate from the delays of the buffers on each port's
 shortest path at SS and at FF against the port's hold slack, not a rebuilt
 layout.
 
+Hold budgets of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 (configuration ``1.1``) gives every partition port a minimum
+outside delay in place of 0. Each is the top's earliest arrival at the
+group's pins, in flat timing of release 1.0's finished chip at FF with the
+early derate and the 8 ps hold uncertainty, less a margin of 15 ps, rounded
+down to 5 ps. The margin holds 10 ps for the top's own change with the new
+outline and 5 ps for hold inside a block reading worse flat than alone. An
+output whose measured minimum is below 15 ps keeps 0. Where that minimum is
+negative (the tile's result beats and performance outputs, the finder's
+lists), the top's capture registers are clocked late against the partition's
+mean, and the top holds those paths with its own buffers, because a negative
+budget would put them into each of the four tiles instead. The delays count
+from the partition's mean clock arrival, as the setup budget does.
+
+The flat figures are measured from the first cell inside the partition for
+inputs and from the last cell inside for outputs, so they include the short
+wire inside. ``scan_en`` and ``clk`` have no budget, as above.
+
+``gcb_tile``
+
+=====================  =====  =========  ==========
+group                  dir    1.0 flat   budget
+                              minimum
+=====================  =====  =========  ==========
+drain, drained         in     113.9      95, 115
+bank read              in     73.8       90 (valid),
+                                         55 (address)
+responses              in     73.6       75 (valid),
+                                         60 (tag),
+                                         55 (data)
+edge credits           in     79.0       60
+weights                in     64.4       45
+neighbor list          in     51.7       35
+memory test control    in     47.3       30
+feature write          in     40.1       25
+reset                  in     38.0       20
+node count             in     28.3       10
+scan in                in     15.0       0
+gather done            out    38.8       20 (done),
+                                         70 (event)
+bank data              out    44.6       25
+edges                  out    30.9       15
+memory test result     out    17.6       0
+scan out               out    11.4       0
+result beats           out    -2.9       0
+performance            out    -11.6      0
+=====================  =====  =========  ==========
+
+A group's minimum is over its pins in all four tiles, in ``func``; ``shift``
+reads about 3 ps more. The valid bits of the bank read and the responses and
+the drained message have their own, larger minimum (109.5, 94.5 and 130.0 ps).
+
+``gcb_finder``
+
+=====================  =====  =========  ==========
+group                  dir    1.0 flat   budget
+                              minimum
+=====================  =====  =========  ==========
+memory test control    in     53.2       35
+reset                  in     41.3       25
+scan in                in     33.5       15
+hits                   in     23.3       5
+load credit            out    22.6       5
+memory test result     out    10.1       0
+scan out               out    12.9       0
+neighbor list          out    -26.3      0
+=====================  =====  =========  ==========
+
+The sign-off configuration of each partition states the largest of these
+budgets for every port and the smaller ones group by group.
+
 Loads and drivers
 -----------------
 
