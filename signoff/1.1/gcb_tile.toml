@@ -18,48 +18,36 @@ sdc = ["constraints/1.1/gcb_tile/mbist.sdc"]
 name = "shift"
 sdc = ["constraints/1.1/gcb_tile/shift.sdc"]
 
-# the top's side of every partition port takes 65% of the period, and at least its hold budget: the largest here,
-# the smaller ones group by group below, as the constraints give them
+# the top's side of every partition port takes 65% of the period for setup, and for hold at most the largest of the
+# minimum outside delays; the groups below narrow both to what the constraints give them
 [[timing.port]]
 name = "*"
-input_pct = [12.0, 65]
-output_pct = [7.3, 65]
+input_pct = [9.4, 65]
+output_pct = [2.7, 65]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 40
 
 [[timing.port]]
-name = ["drained_valid", "drained_event"]
-input_pct = [12.0, 65]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 40
-
-[[timing.port]]
-name = ["drain_valid", "drain_addr*"]
-input_pct = [9.9, 65]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 40
-
-[[timing.port]]
-name = ["bank_valid"]
+name = ["drain_valid", "drain_addr*", "drained_valid", "drained_event"]
 input_pct = [9.4, 65]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 40
 
 [[timing.port]]
-name = ["resp_valid"]
-input_pct = [7.9, 65]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 40
-
-[[timing.port]]
-name = ["resp_tag*", "edge_credit*"]
+name = ["edge_credit*"]
 input_pct = [6.3, 65]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 40
 
 [[timing.port]]
-name = ["resp_data*", "bank_addr*"]
+name = ["bank_valid", "bank_addr*"]
 input_pct = [5.8, 65]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 40
+
+[[timing.port]]
+name = ["resp_valid", "resp_tag*", "resp_data*"]
+input_pct = [5.3, 65]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 40
 
@@ -81,9 +69,10 @@ input_pct = [3.2, 65]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 40
 
+# the top's side of the feature write and of beat_valid takes more than 65%
 [[timing.port]]
 name = ["feat_*"]
-input_pct = [2.7, 65]
+input_pct = [2.7, 69]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 40
 
@@ -106,19 +95,13 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 40
 
 [[timing.port]]
-name = ["done_event"]
-output_pct = [7.3, 65]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 40
-
-[[timing.port]]
 name = ["bank_data*"]
 output_pct = [2.7, 65]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 40
 
 [[timing.port]]
-name = ["gather_done"]
+name = ["gather_done", "done_event"]
 output_pct = [2.1, 65]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 40
@@ -130,7 +113,13 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 40
 
 [[timing.port]]
-name = ["mbist_done", "mbist_fail*", "mbist_sig*", "scan_out*", "beat_*", "perf_*"]
+name = ["beat_valid"]
+output_pct = [0.0, 77]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 40
+
+[[timing.port]]
+name = ["beat_data*", "mbist_done", "mbist_fail*", "mbist_sig*", "scan_out*", "perf_*"]
 output_pct = [0.0, 65]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 40

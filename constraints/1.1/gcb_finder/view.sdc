@@ -1,2 +1,2 @@
 source constraints/gcb_finder/view.sdc
-source [file dirname [info script]]/hold_budgets.sdc
+source [file dirname [info script]]/ports.sdc
