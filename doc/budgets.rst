@@ -264,74 +264,77 @@ Hold budgets of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.1 (configuration ``1.1``) gives every partition port a minimum
-outside delay in place of 0. Each is the top's earliest arrival at the
-group's pins, in flat timing of release 1.0's finished chip at FF with the
-early derate and the 8 ps hold uncertainty, less a margin of 15 ps, rounded
-down to 5 ps. The margin holds 10 ps for the top's own change with the new
-outline and 5 ps for hold inside a block reading worse flat than alone. An
-output whose measured minimum is below 15 ps keeps 0. Where that minimum is
-negative (the tile's result beats and performance outputs, the finder's
-lists), the top's capture registers are clocked late against the partition's
-mean, and the top holds those paths with its own buffers, because a negative
-budget would put them into each of the four tiles instead. The delays count
-from the partition's mean clock arrival, as the setup budget does.
+outside delay in place of 0. Each is the least that the top adds on any pin
+of the group in release 1.0, taken over two measurements, less a margin of
+15 ps and rounded down to 5 ps: the table above (the top on the partitions'
+views, every mode, SS and FF) and flat timing of the finished chip at FF
+with the early derate and the 8 ps hold uncertainty, in ``func`` and
+``shift``. The margin holds 10 ps for the top's own change with the new
+outline and 5 ps for hold inside a block reading worse flat than alone. A
+group whose least is under 15 ps keeps 0. The delays count from the
+partition's mean clock arrival, as the setup budget does. The constraints
+set 0 for every port and raise the groups, so a port that no group names
+keeps 0.
 
 The flat figures are measured from the first cell inside the partition for
 inputs and from the last cell inside for outputs, so they include the short
-wire inside. ``scan_en`` and ``clk`` have no budget, as above.
+wire inside. For outputs the two measurements disagree where the top's
+capture registers are clocked late against the partition's mean (the tile's
+result beats and performance outputs, the finder's lists): flat timing then
+reads a negative least, which the top holds with its own buffers.
 
 ``gcb_tile``
 
-=====================  =====  =========  ==========
-group                  dir    1.0 flat   budget
-                              minimum
-=====================  =====  =========  ==========
-drain, drained         in     113.9      95, 115
-bank read              in     73.8       90 (valid),
-                                         55 (address)
-responses              in     73.6       75 (valid),
-                                         60 (tag),
-                                         55 (data)
-edge credits           in     79.0       60
-weights                in     64.4       45
-neighbor list          in     51.7       35
-memory test control    in     47.3       30
-feature write          in     40.1       25
-reset                  in     38.0       20
-node count             in     28.3       10
-scan in                in     15.0       0
-gather done            out    38.8       20 (done),
-                                         70 (event)
-bank data              out    44.6       25
-edges                  out    30.9       15
-memory test result     out    17.6       0
-scan out               out    11.4       0
-result beats           out    -2.9       0
-performance            out    -11.6      0
-=====================  =====  =========  ==========
-
-A group's minimum is over its pins in all four tiles, in ``func``; ``shift``
-reads about 3 ps more. The valid bits of the bank read and the responses and
-the drained message have their own, larger minimum (109.5, 94.5 and 130.0 ps).
+=====================  =====  ======  ======  ======
+group                  dir    views   flat    budget
+=====================  =====  ======  ======  ======
+drain                  in     108.6   113.9   90
+bank read              in     72.1    73.8    55
+edge credits           in     79.4    79.0    60
+responses              in     66.9    73.6    50
+weights                in     68.0    64.4    45
+neighbor list          in     52.6    51.7    35
+memory test control    in     45.8    47.3    30
+feature write          in     42.4    40.1    25
+reset                  in     36.0    38.0    20
+node count             in     27.9    28.3    10
+scan in                in     17.2    15.0    0
+bank data              out    74.9    44.6    25
+gather done            out    57.3    38.8    20
+edges                  out    44.0    30.9    15
+memory test result     out    33.9    17.6    0
+scan out               out    29.3    11.4    0
+result beats           out    20.5    -2.9    0
+performance            out    6.2     -11.6   0
+=====================  =====  ======  ======  ======
 
 ``gcb_finder``
 
-=====================  =====  =========  ==========
-group                  dir    1.0 flat   budget
-                              minimum
-=====================  =====  =========  ==========
-memory test control    in     53.2       35
-reset                  in     41.3       25
-scan in                in     33.5       15
-hits                   in     23.3       5
-load credit            out    22.6       5
-memory test result     out    10.1       0
-scan out               out    12.9       0
-neighbor list          out    -26.3      0
-=====================  =====  =========  ==========
+=====================  =====  ======  ======  ======
+group                  dir    views   flat    budget
+=====================  =====  ======  ======  ======
+memory test control    in     39.7    53.2    20
+reset                  in     27.3    41.3    10
+scan in                in     20.4    33.5    5
+hits                   in     11.5    23.3    0
+load credit            out    61.2    22.6    5
+memory test result     out    47.7    10.1    0
+scan out               out    48.4    12.9    0
+neighbor list          out    14.0    -26.3   0
+=====================  =====  ======  ======  ======
 
-The sign-off configuration of each partition states the largest of these
-budgets for every port and the smaller ones group by group.
+The sign-off configuration of each partition bounds every port by the
+largest of these budgets and narrows each group to its own.
+
+Setup shares of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two tile groups on which the top overran its 65% in release 1.0 take a
+share of their own in release 1.1, and the tile is closed against the rest:
+the feature write 69% outside (662.1 ps against the top's 639.4 ps) and
+``beat_valid`` 77% (738.9 ps against 722.1 ps). The tile's side of
+``beat_valid`` was 140.3 ps of the 190.7 ps that its 23% leaves after the
+uncertainty, and of the feature write 131.1 ps of 267.5 ps.
 
 Loads and drivers
 -----------------

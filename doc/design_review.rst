@@ -164,3 +164,123 @@ Second review
      - ``code = min(d2 >> 4, 254)`` and weight index ``code[7:4]``, ranked on
        the full ``d2``.
      - ``cases``, ``workload``
+
+Review of release 1.1
+---------------------
+
+The compact outline, the partitions' new aspect and the hold budgets were
+reviewed against the requirements before their layouts were taken further,
+in the same way. Each row gives the case, worked with numbers, and what
+changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - The changed plan had no derivation of the new outline in its Floorplan
+       section, no stated reason for changing the outline after the freeze,
+       and no source for the 72,000 um2 ceiling against the top's die-area
+       goal of 85,594 um2.
+     - high
+     - The Compact outline subsection derives every level's outline and
+       states that release 1.1 changes it to recover area with the RTL
+       unchanged. The die-area goals stay as they are and bind each level,
+       and the floorplan stage keeps a partition within its goal.
+     - ``check-floorplan``, die area in the sign-off of each level
+   * - T2
+     - The 10 x 5 bump array at 43.2 um does not fit the new die: it needs
+       404.8 x 188.8 um of a 379.296 x 189.54 um die, and at 43.2 um only 9 x
+       4 bumps fit the core, 40 mA a bump over the tiles.
+     - high
+     - The pitch becomes 36.0 um (five of a net's M9 strap pitches): 10 x 5
+       bumps, 25 a rail, about 27 mA a bump over the tiles.
+     - IR drop in the top's sign-off
+   * - T3
+     - The tile's column-channel pin span of 2 to 92 um is longer than the
+       new 86.4 um edge.
+     - medium
+     - The span runs to the far corner less the corner margin (2 to 84.4 um),
+       derived from the outline.
+     - ``check-floorplan``, the tile's placement
+   * - T4
+     - With the routed hold margin cut from 20 to 10 ps, input paths that
+       keep hold buffers (budgets of 0 to 5 ps) may read about 0 ps once
+       extracted.
+     - high
+     - No change to the margin. The partitions' ECO stage repairs every hold
+       miss on the route stage's extraction, and the partitions' sign-off
+       judges hold at SS and FF in every mode.
+     - hold in the partitions' sign-off
+   * - T5
+     - The finder's budgets kept only 2.3 to 6.5 ps of the stated 15 ps
+       margin, because they came from flat timing alone while timing on the
+       views gave 12 to 14 ps less; the tile's responses kept 11.9 ps.
+     - medium
+     - Every budget is taken from the lower of both measurements over the
+       modes and corners, less 15 ps (finder hits 0, reset 10, scan in 5,
+       memory-test control 20; tile responses 50, drain 90, bank read 55).
+     - hold at the partition pins in the top's sign-off and in flat timing
+   * - T6
+     - The 10 ps allowed for the top's change is below the clock tree's skew
+       at FF (about 15 ps).
+     - low
+     - No change. A budget that the new top misses shows as a hold miss at
+       the partition pin in the top's own timing, which the top repairs, so
+       it costs buffers and never a miss at sign-off.
+     - hold at the partition pins in the top's sign-off
+   * - T7
+     - An ECO that repairs only hold slack under 5 ps leaves paths between 5
+       and 10 ps, which sign-off's extraction may read below 0.
+     - medium
+     - The ECO repairs every hold slack under the 10 ps margin.
+     - hold in the top's sign-off at SS and FF
+   * - T8
+     - The 6,000 hold-buffer target rests on the placement-stage repair not
+       adding back the 3,081 buffers that the global routes added.
+     - medium
+     - Measured on the first layout of the new outline: the top's tree stage
+       added 1,236 and the route stage none.
+     - placed cells by origin (``make placed-counts``)
+   * - T9
+     - The top overruns its 65% on the feature write (639.4 ps) and on
+       ``beat_valid`` (722.1 ps), and a tile closed against 305.9 ps on those
+       pins would miss at the top by up to 98.4 ps.
+     - medium
+     - The tile's constraints and sign-off give the feature write 69% outside
+       and ``beat_valid`` 77%, and the tile closes against the rest.
+     - setup in the tile's sign-off, port budgets in the top's
+   * - T10
+     - Hold budgets above 0 on registered outputs remove no buffer and only
+       add a promise for the top.
+     - low
+     - Kept at the measured least less 15 ps, as every budget is, so that the
+       budget states what the top gives. The top's own timing checks it.
+     - hold at the partition pins in the top's sign-off
+   * - T11
+     - A default of the largest budget with smaller ones by group fails
+       unsafe for a port that no group names.
+     - low
+     - The constraints default every port to 0 and raise the groups. The
+       sign-off configuration's first entry is only an upper bound that the
+       constraints must stay under, and its groups narrow it.
+     - the constraints as read by each partition's sign-off
+   * - T12
+     - 10 steps is the smallest tile only with the finder of release 1.0: a
+       9-step tile with a finder reshaped to 65.664 x 112.32 um gives 360.72
+       x 180.36 um (65,059 um2).
+     - low
+     - The finder's outline is a fixed input to the derivation, stated as
+       such. The reshaped finder was not tried; it needs a new finder
+       floorplan and leaves about 4,200 um2 for the top's west logic.
+     - open
+   * - T13
+     - Only inner bumps have four neighbours of the other rail.
+     - low
+     - The bump map says so.
+     - none needed

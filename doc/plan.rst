@@ -468,72 +468,6 @@ failed). ``MBIST_FAIL_LO`` and ``MBIST_FAIL_HI`` hold all 44 flags.
 Clocks, resets and modes
 ------------------------
 
-Compact outline
-~~~~~~~~~~~~~~~
-
-Release 1.1 (configuration ``1.1``) keeps the arrangement above and derives a
-smaller outline from the same rules. The die's height is set by the tile block,
-so the tile's height decides the die, and its width then follows from the 2:1
-ratio. A tile's height is a whole number of 8.64 um steps, so that all four
-mirrored copies stay on the top's rows and M6 tracks.
-
-==============  ==================  ===========  ================================
-level           die (um)            area (um2)   derivation
-==============  ==================  ===========  ================================
-``gcb_tile``    120.096 x 86.4      10,376       10 steps hold the two 33.6 um
-                                                 macro rows with 1.5 um of rows
-                                                 above them and a 12.4 um band
-                                                 below; width from the area at
-                                                 52.0%, rounded down a step to
-                                                 stay within the die-area goal
-                                                 of 10,388 um2
-``gcb_finder``  94.608 x 77.76      7,357        unchanged
-``laredo_gcb``  379.296 x 189.54    71,892       2 x 86.4 + 12 um hub channel +
-                                                 margins, width for 2:1
-==============  ==================  ===========  ================================
-
-With 10 steps the tile's width grows from 109.296 to 120.096 um. The die-area
-goal of each level still binds, and a narrower, taller tile of the same
-utilization has a longer edge margin, so the width is rounded down to the
-step that keeps it within 10,388 um2 (52.00% of the core, 120.528 um would be
-10,414 um2). The macro rows are derived from the outline, stacked down from
-the core's north edge at the halo, on 2.16 um steps that keep the macros on
-the row pairs and their M4 pins on the tracks. They land at 12.96 and
-49.68 um as before, and the empty band above them in release 1.0 (11.8 um)
-is gone. The column-channel group now ends at the north corner less the
-corner margin (2 to 84.0 um): 321 pins on M6 in 82 um, against about 425
-positions at the two-track spacing on the two thirds of the tracks that the
-tile keeps. On the hub edge, the distributor's and the finder's buses
-(feature write, node count, weights and neighbor lists, 233 pins) take the
-outer end (60 um from the corner to the far corner), below the feature and
-list columns that they feed and nearer the west region, and the test and
-performance ports take 32 to 58 um. With those buses in the middle of the
-edge, as in release 1.0, their wires ran west along the band below the
-macros to the feature and list columns, and the tile's global route
-overflowed on 374 gcell edges at the band's east end.
-
-The top's tile block is then 252.1 um wide, and the west column, west of the
-finder channel, 113.2 um. The finder (94.608 um) stands in it at the north
-edge as before, and the top's own west logic has 113.2 x 95.8 um south of it.
-The area that the partitions leave to the top, channels and margins included,
-is 23,030 um2, and the top's own cells of release 1.0 (3,914 um2 placed)
-fill 17% of it. Those cells sit mainly in the west region and in the two
-channels, whose widths and crossing are unchanged, and the wires between the
-tiles are shorter by the 8.64 um that each tile lost in height.
-
-A tile of 9 steps (77.76 um) would be 133.488 um wide at 52% and give a die
-of 344.736 x 172.26 um (59,384 um2), but its west column is only 51.8 um
-wide: the finder does not fit it (94.6 um), and a finder of the same area
-reshaped to that width would be about 148 um high of the 168 um available,
-leaving no room for the west logic. The floorplan stage stops on it. The
-outline of 10 steps is therefore the smallest that this arrangement allows.
-
-The bump array keeps its pitch of 43.2 um and is centred on the new die as
-before: 9 columns by 5 rows, 23 VDD and 22 VSS bumps. At release 1.0's
-386 mW that is about 24 mA a bump against 22 mA, over a grid whose straps
-keep their widths and pitches. The drop budget stays 1% inside a partition
-and 2% at the top.
-
 Clocks
 ~~~~~~
 
@@ -930,6 +864,79 @@ blockage is wide metal and needs 0.072 um of spacing. The partitions' own
 signal wires are left out of the abstracts. The top routes M2 to M7, and its pins are on M6 on
 the west and east edges and on M7 on the south edge.
 
+Compact outline
+~~~~~~~~~~~~~~~
+
+Release 1.1 (configuration ``1.1``) recovers area with the RTL unchanged: the
+outline of release 1.0 left the west region and the band above the tiles'
+macros nearly empty, and release 1.1 aims at a die of at most 72,000 um2. It
+keeps the arrangement above, and the finder's outline, and derives a smaller
+outline from the same rules. The die-area goals of the sign-off limits still
+bind each level. The die's height is set by the tile block,
+so the tile's height decides the die, and its width then follows from the 2:1
+ratio. A tile's height is a whole number of 8.64 um steps, so that all four
+mirrored copies stay on the top's rows and M6 tracks.
+
+==============  ==================  ===========  ================================
+level           die (um)            area (um2)   derivation
+==============  ==================  ===========  ================================
+``gcb_tile``    120.096 x 86.4      10,376       10 steps hold the two 33.6 um
+                                                 macro rows with 1.5 um of rows
+                                                 above them and a 12.4 um band
+                                                 below; width from the area at
+                                                 52.0%, rounded down a step to
+                                                 stay within the die-area goal
+                                                 of 10,388 um2
+``gcb_finder``  94.608 x 77.76      7,357        unchanged
+``laredo_gcb``  379.296 x 189.54    71,892       2 x 86.4 + 12 um hub channel +
+                                                 margins, width for 2:1
+==============  ==================  ===========  ================================
+
+With 10 steps the tile's width grows from 109.296 to 120.096 um. The die-area
+goal of each level still binds, and a narrower, taller tile of the same
+utilization has a longer edge margin, so the width is rounded down to the
+step that keeps it within 10,388 um2 (52.00% of the core, 120.528 um would be
+10,414 um2). The macro rows are derived from the outline, stacked down from
+the core's north edge at the halo, on 2.16 um steps that keep the macros on
+the row pairs and their M4 pins on the tracks. They land at 12.96 and
+49.68 um as before, and the empty band above them in release 1.0 (11.8 um)
+is gone. The column-channel group now ends at the north corner less the
+corner margin (2 to 84.4 um): 321 pins on M6 in 82.4 um, against about 425
+positions at the two-track spacing on the two thirds of the tracks that the
+tile keeps. On the hub edge, the distributor's and the finder's buses
+(feature write, node count, weights and neighbor lists, 233 pins) take the
+outer end (60 um from the corner to the far corner), below the feature and
+list columns that they feed and nearer the west region, and the test and
+performance ports take 32 to 58 um. With those buses in the middle of the
+edge, as in release 1.0, their wires ran west along the band below the
+macros to the feature and list columns, and the tile's global route
+overflowed on 374 gcell edges at the band's east end.
+
+The top's tile block is then 252.1 um wide, and the west column, west of the
+finder channel, 113.2 um. The finder (94.608 um) stands in it at the north
+edge as before, and the top's own west logic has 113.2 x 95.8 um south of it.
+The area that the partitions leave to the top, channels and margins included,
+is 23,030 um2, and the top's own cells of release 1.0 (3,914 um2 placed)
+fill 17% of it. Those cells sit mainly in the west region and in the two
+channels, whose widths and crossing are unchanged, and the wires between the
+tiles are shorter by the 8.64 um that each tile lost in height.
+
+A tile of 9 steps (77.76 um) is 133.488 um wide at 52% and would give a die
+of 344.736 x 172.26 um, but its west column is only 51.8 um wide and the
+finder (94.608 um) does not fit it: the floorplan stage stops there. Grown to
+take the finder, that die would be about 75,800 um2. With the finder's outline
+of release 1.0, 10 steps are therefore the smallest. A finder of the same
+area reshaped to 65.664 x 112.32 um would let a 9-step tile give about
+65,000 um2 at 2:1, with about 4,200 um2 below the finder for the top's west
+logic. That outline was not tried, because it needs a new floorplan of the
+finder, whose two hit stores then stack.
+
+At the bump pitch of 43.2 um only 9 x 4 bumps fit the new core, about 40 mA a
+bump over the tiles. The pitch becomes 36.0 um, five of a net's M9 strap
+pitches, which gives 10 x 5 bumps centred on the die, 25 a rail, about 27 mA
+a bump over the tiles at release 1.0's 386 mW. The drop budget stays 1% inside a partition
+and 2% at the top.
+
 Clocks
 ~~~~~~
 
@@ -991,8 +998,8 @@ Bump map
 The top's M9 straps are fed from a regular array of 50 bumps above the block,
 10 columns by 5 rows at a pitch of 43.2 um in both directions, centred on the
 die. VDD and VSS alternate along every row and every column, and the bump in
-the south-west corner is VDD, so each bump has four neighbours of the other
-rail. A pad connects only to the M9 straps of its own net that lie wholly under
+the south-west corner is VDD, so each inner bump has four neighbours of the
+other rail. A pad connects only to the M9 straps of its own net that lie wholly under
 it, along the full height of the pad.
 
 ==============  ======================================================
