@@ -51,7 +51,7 @@ $(BUILD)/laredo_gcb/1_synth.sig: $(call views_of,laredo_gcb)
 
 # one synthesis at a time, as each takes all of its threads
 $(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.sig
-	flock $(BUILD)/.synthesis.lock $(SYNTH) -top $* -out $(BUILD)/$* -sdc constraints/$*/func.sdc \
+	flock $(BUILD)/.synthesis.lock $(SYNTH) -top $* -out $(BUILD)/$* -sdc $(firstword $(wildcard constraints/$(CONFIG_DIR)$*/func.sdc) constraints/$*/func.sdc) \
 	  $(foreach box,$(call boxes_of,$*),-box $(box)) $(foreach lib,$(call views_of,$*),-lib $(lib)) \
 	  -- $(call rtl_of,$*) > $(BUILD)/$*/1_synth.log 2>&1 || { tail -20 $(BUILD)/$*/1_synth.log; exit 1; }
 	@$(SYNTH_ESTIMATE) $(BUILD)/$*/1_synth.log >> $(BUILD)/$*/synth/summary.txt

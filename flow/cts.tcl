@@ -32,14 +32,19 @@ foreach bterm [$block getBTerms] {
   set gates [lmap iterm [$net getITerms] {
     expr {[[[$iterm getInst] getMaster] isSequential] || [[[$iterm getInst] getMaster] isBlock] ? [continue] : $iterm}
   }]
-  if {[llength $gates] || [$bterm getName] in $async_inputs} {
+  # Where the settings ask for it, every input takes one, so that none meets a register directly,
+  # kept out of repair: with hold budgets at the ports, the tile's port registers lost the hold
+  # buffers that stood between 37 ports and their registers, and setup repair removed 24 of the
+  # tile's 35 port buffers.
+  set every_input [expr {[info exists port_buffer_every_input] && $port_buffer_every_input}]
+  if {[llength $gates] || [$bterm getName] in $async_inputs || $every_input} {
     insert_buffer -buffer_cell $port_buffer -load_pins [get_pins -of_objects [get_nets [$net getName]]] \
       -buffer_name port_buffer -net_name port_net
   }
 
   # The tree stage's setup repair removed reg_rst_n's buffer, which no timing needs, so the
   # buffer of an asynchronous input is kept out of repair.
-  if {[$bterm getName] in $async_inputs} {
+  if {[$bterm getName] in $async_inputs || $every_input} {
     foreach iterm [[$bterm getNet] getITerms] {
       [$iterm getInst] setDoNotTouch 1
     }

@@ -33,7 +33,8 @@ lappend lefs {*}[lmap lef $macro_lefs { file normalize $lef }]
 lappend gds {*}[lmap file $macro_gds { file normalize $file }]
 exec klayout -zz -r flow/stream.py -rd tech=$platform/KLayout/asap7.lyt -rd lefs=$lefs \
   -rd design=[file normalize $build_dir/8_finish.def] -rd gds=$gds -rd top=$design \
-  -rd allow_empty=$gds_allow_empty -rd out=[file normalize $build_dir/8_finish.gds] \
+  -rd allow_empty=$gds_allow_empty -rd via_names=[expr {[info exists via_names] ? $via_names : "library"}] \
+  -rd out=[file normalize $build_dir/8_finish.gds] \
   > $report_dir/finish_stream.log 2>@1
 
 # parasitics for the final report, the one set of rules serving every corner

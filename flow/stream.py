@@ -1,5 +1,5 @@
 # klayout -zz -r flow/stream.py -rd tech=LYT -rd lefs="..." -rd design=DEF -rd gds="..." -rd top=NAME
-#   -rd allow_empty=REGEX -rd out=GDS
+#   -rd allow_empty=REGEX -rd via_names=library|design -rd out=GDS
 import re
 
 import pya
@@ -17,6 +17,15 @@ layout.read(design, options)
 top_cell = layout.cell(top)
 if top_cell is None:
     raise RuntimeError(f"stream: the DEF has no cell {top}")
+
+# Where the settings ask for it, via cells take the design's name, so that a partition's vias keep
+# their own cells in the top's GDS: the compact tile and finder each had a VIA_VIA56_3_2_66_58 with
+# its own M6 shape, and reading both into one cell drew the union in every copy.
+if via_names == "design":
+    for cell in layout.each_cell():
+        if cell.name.startswith(via_prefix):
+            cell.name = f"{top}_{cell.name}"
+    via_prefix = f"{top}_{via_prefix}"
 
 # the cells' own layouts replace the outlines and pins that their LEF gave them
 for cell in layout.each_cell():
