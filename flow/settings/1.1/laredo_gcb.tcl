@@ -7,3 +7,9 @@
 set route_hold_repair 0
 set routed_hold_margin 5
 set eco_hold_floor 5
+
+# ports and GDS
+# Every input takes a port buffer kept out of repair, and via cells take the design's name, so that the
+# partitions' vias keep their own cells in the top's GDS.
+set port_buffer_every_input 1
+set via_names design
