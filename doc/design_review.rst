@@ -195,11 +195,11 @@ changed.
      - ``check-floorplan``, die area in the sign-off of each level
    * - T2
      - The 10 x 5 bump array at 43.2 um does not fit the new die: it needs
-       404.8 x 188.8 um of a 379.296 x 189.54 um die, and at 43.2 um only 9 x
-       4 bumps fit the core, 40 mA a bump over the tiles.
+       404.8 um of the 379.296 um width. At 43.2 um, 9 x 5 bumps fit, 45
+       against release 1.0's 50, about 32 mA a bump over the tiles.
      - high
-     - The pitch becomes 36.0 um (five of a net's M9 strap pitches): 10 x 5
-       bumps, 25 a rail, about 27 mA a bump over the tiles.
+     - The pitch becomes 36.0 um (five of a net's M9 strap pitches): 11 x 5
+       bumps, 28 VDD and 27 VSS, about 27 mA a bump over the tiles.
      - IR drop in the top's sign-off
    * - T3
      - The tile's column-channel pin span of 2 to 92 um is longer than the
@@ -244,8 +244,11 @@ changed.
      - The 6,000 hold-buffer target rests on the placement-stage repair not
        adding back the 3,081 buffers that the global routes added.
      - medium
-     - Measured on the first layout of the new outline: the top's tree stage
-       added 1,236 and the route stage none.
+     - Measured: in the layout of commit 1a988dc the top's tree stage adds
+       1,238 hold buffers, the route stage 4 and the ECO 3, 1,245 in all, and
+       the chip holds 3,905. The ECO's repair, which kept slack in hand at
+       ends that already met its margin, had first added 1,820
+       (runs/compact_outline.rst).
      - placed cells by origin (``make placed-counts``)
    * - T9
      - The top overruns its 65% on the feature write (639.4 ps) and on

@@ -867,7 +867,7 @@ the west and east edges and on M7 on the south edge.
 Compact outline
 ~~~~~~~~~~~~~~~
 
-Release 1.1 (configuration ``1.1``) recovers area with the RTL unchanged: the
+Release 1.1 (``make CONFIG=1.1``) recovers area with the RTL unchanged: the
 outline of release 1.0 left the west region and the band above the tiles'
 macros nearly empty, and release 1.1 aims at a die of at most 72,000 um2. It
 keeps the arrangement above, and the finder's outline, and derives a smaller
@@ -931,10 +931,10 @@ area reshaped to 65.664 x 112.32 um would let a 9-step tile give about
 logic. That outline was not tried, because it needs a new floorplan of the
 finder, whose two hit stores then stack.
 
-At the bump pitch of 43.2 um only 9 x 4 bumps fit the new core, about 40 mA a
-bump over the tiles. The pitch becomes 36.0 um, five of a net's M9 strap
-pitches, which gives 10 x 5 bumps centred on the die, 25 a rail, about 27 mA
-a bump over the tiles at release 1.0's 386 mW. The drop budget stays 1% inside a partition
+At the bump pitch of 43.2 um, 9 x 5 bumps fit the new die, 45 against 50,
+about 32 mA a bump over the tiles. The pitch becomes 36.0 um, five of a net's
+M9 strap pitches, which gives 11 x 5 bumps centred on the die, 28 VDD and 27
+VSS, about 27 mA a bump over the tiles at release 1.0's 386 mW. The drop budget stays 1% inside a partition
 and 2% at the top.
 
 Clocks
