@@ -3,16 +3,7 @@ include tools/sim.mk
 
 LEVELS := gcb_tile gcb_finder laredo_gcb
 PARTITIONS := gcb_tile gcb_finder
-
-# configuration: 1.0 is the signed-off release; 1.1 the compact outline with hold budgets at the partition ports,
-# built in a folder of its own, with its own settings, constraints and sign-off files under a 1.1 folder
-CONFIG ?= 1.0
-CONFIG_DIR = $(if $(filter 1.0,$(CONFIG)),,$(CONFIG)/)
-BUILD := build$(if $(filter 1.0,$(CONFIG)),,/$(CONFIG))
-SIGNOFF_CONF = signoff/$(CONFIG_DIR)$1.toml
-constraint_files = $(wildcard constraints/$1/*.sdc) $(if $(CONFIG_DIR),$(wildcard constraints/$(CONFIG_DIR)$1/*.sdc))
-settings_files = $(wildcard flow/settings/$1.tcl) $(if $(CONFIG_DIR),$(wildcard flow/settings/$(CONFIG_DIR)$1.tcl))
-export FLOW_CONFIG := $(CONFIG)
+BUILD := build
 
 .DELETE_ON_ERROR:
 .SECONDARY:
@@ -41,7 +32,7 @@ endef
 # the top synthesizes on its partitions' slow views, which are made first; a test for their presence once let a
 # clean build synthesize the top on bare black boxes
 views_of = $(foreach block,$(call boxes_of,$1),$(BUILD)/$(block)/$(block)_ss.lib)
-synth_inputs = $(call rtl_of,$1) $(call constraint_files,$1) tools/synth.tcl tools/tools.mk $(call views_of,$1)
+synth_inputs = $(call rtl_of,$1) $(wildcard constraints/$1/*.sdc) tools/synth.tcl tools/tools.mk $(call views_of,$1)
 
 $(addprefix synth-,$(LEVELS)): synth-%: $(BUILD)/%/1_synth.v
 
@@ -173,7 +164,7 @@ stage_script = flow/$(word 2,$(subst _, ,$(basename $(notdir $1)))).tcl
 # a script's inputs: the shared part of the flow, the script's own hooks, the level's settings and constraints
 script_inputs = $2 flow/common.tcl $(if $(filter flow/cts.tcl flow/route.tcl flow/eco.tcl flow/finish.tcl,$2),flow/timing.tcl) \
   $(if $(filter flow/finish.tcl,$2),flow/stream.py) $(wildcard tools/hooks/$(basename $(notdir $2))*.tcl) \
-  $(call settings_files,$1) $(call constraint_files,$1) tools/tools.mk
+  $(wildcard flow/settings/$1.tcl) $(wildcard constraints/$1/*.sdc) tools/tools.mk
 flow_inputs = $(call script_inputs,$1,$(call stage_script,$2)) \
   $(if $(filter laredo_gcb,$1),$(foreach block,$(PARTITIONS),$(call handoff_views,$(block))))
 
@@ -341,12 +332,12 @@ signoff:
 	@{ for check in $(BESIDE_CHECKS); do $(call own_check,$$check); done; } & \
 	partitions=""; \
 	for level in gcb_tile gcb_finder; do \
-	  { $(SIGNOFF) run signoff/$(CONFIG_DIR)$$level.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$$level -j $(SIGNOFF_JOBS) > $(SIGNOFF_DIR)/$$level.log 2>&1; \
+	  { $(SIGNOFF) run signoff/$$level.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$$level -j $(SIGNOFF_JOBS) > $(SIGNOFF_DIR)/$$level.log 2>&1; \
 	    echo $$? > $(SIGNOFF_DIR)/$$level.status; } & \
 	  partitions="$$partitions $$!"; \
 	done; \
 	wait $$partitions; \
-	$(SIGNOFF) run $(call SIGNOFF_CONF,laredo_gcb) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/laredo_gcb -j $(SIGNOFF_TOP_JOBS) \
+	$(SIGNOFF) run signoff/laredo_gcb.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/laredo_gcb -j $(SIGNOFF_TOP_JOBS) \
 	  > $(SIGNOFF_DIR)/laredo_gcb.log 2>&1; echo $$? > $(SIGNOFF_DIR)/laredo_gcb.status; \
 	for check in $(REPORT_CHECKS); do $(call own_check,$$check); done; \
 	wait
@@ -378,7 +369,7 @@ $(foreach level,$(LEVELS),$(eval early-$(level): $(call early_input,$(level))))
 early-laredo_gcb: $(foreach block,$(PARTITIONS),$(call handoff_views,$(block)))
 $(addprefix early-,$(LEVELS)): early-%:
 	@mkdir -p $(EARLY_DIR)
-	$(SIGNOFF) run $(call SIGNOFF_CONF,$*) --early $(call early_database,$*) --out $(EARLY_DIR)/$* > $(EARLY_DIR)/$*.log 2>&1 \
+	$(SIGNOFF) run signoff/$*.toml --early $(call early_database,$*) --out $(EARLY_DIR)/$* > $(EARLY_DIR)/$*.log 2>&1 \
 	  || { tail -30 $(EARLY_DIR)/$*.log; exit 1; }
 	@tail -1 $(EARLY_DIR)/$*.log
 .PHONY: ci-place-gcb_tile ci-early check-floorplan $(addprefix early-,$(LEVELS))

@@ -12,11 +12,6 @@ if {$corner ni {slow typical fast}} {
 set view_suffix [dict get {slow ss typical tt fast ff} $corner]
 
 source flow/settings/$design.tcl
-# a configuration other than the release's changes some of the settings
-set config [expr {[info exists ::env(FLOW_CONFIG)] ? $::env(FLOW_CONFIG) : "1.0"}]
-if {$config ne "1.0" && [file exists flow/settings/$config/$design.tcl]} {
-  source flow/settings/$config/$design.tcl
-}
 foreach name {NETLIST SDC_PATTERN} {
   if {[info exists ::env($name)]} {
     set [string tolower $name] $::env($name)

@@ -143,8 +143,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", metavar="DEF", help="the top's finished DEF")
     parser.add_argument("output", help="TOML file for the sign-off configuration to include")
-    parser.add_argument("--pitch", type=float, nargs="+", default=[43.2], metavar="UM",
-                        help="bump pitch across and along the die, or one value for both (default 43.2)")
+    parser.add_argument("--pitch", type=float, nargs="+", default=[36.0], metavar="UM",
+                        help="bump pitch across and along the die, or one value for both (default 36)")
     parser.add_argument("--pad", type=float, default=16.0, metavar="UM", help="bump pad size (default 16)")
     parser.add_argument("--shift", type=float, nargs=2, default=[0.0, 0.0], metavar="UM",
                         help="move the array from the centre of the die, across and along (default 0 0)")

@@ -242,13 +242,8 @@ def main():
 
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
     partition_dir = os.environ.get("PARTITION_DIR", args.build)
-    variables = {"platform": platform, "partition_dir": partition_dir}
-    settings = read_settings(os.path.join("flow", "settings", level + ".tcl"), variables)
-    # a configuration other than the release's changes some of the settings
-    config = os.environ.get("FLOW_CONFIG", "1.0")
-    changes = os.path.join("flow", "settings", config, level + ".tcl")
-    if config != "1.0" and os.path.exists(changes):
-        settings.update(read_settings(changes, variables))
+    settings = read_settings(os.path.join("flow", "settings", level + ".tcl"),
+                             {"platform": platform, "partition_dir": partition_dir})
     floorplan = read_def(args.floorplan or os.path.join(args.build, level, "2_floorplan.def"))
     placed = read_def(args.placed or os.path.join(args.build, level, "5_place.def"))
 

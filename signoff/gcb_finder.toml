@@ -18,11 +18,48 @@ sdc = ["constraints/gcb_finder/mbist.sdc"]
 name = "shift"
 sdc = ["constraints/gcb_finder/shift.sdc"]
 
-# the top's side of every partition port takes 65% of the period
+# the top's side of every partition port takes 65% of the period for setup, and for hold at most the largest of the
+# minimum outside delays; the groups below narrow both to what the constraints give them
 [[timing.port]]
 name = "*"
-input_pct = [0, 65]
-output_pct = [0, 65]
+input_pct = [2.1, 65]
+output_pct = [0.6, 65]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["mbist_en", "mbist_start"]
+input_pct = [2.1, 65]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["rst_n"]
+input_pct = [1.1, 65]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["scan_in*"]
+input_pct = [0.6, 65]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["hit_*"]
+input_pct = [0.0, 65]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["load_credit"]
+output_pct = [0.6, 65]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["mbist_done", "mbist_fail*", "mbist_sig*", "scan_out*", "list_*"]
+output_pct = [0.0, 65]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 

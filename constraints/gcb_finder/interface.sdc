@@ -25,3 +25,6 @@ set_input_delay {*}$outside -max [expr {0.65 * $period}] $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max [expr {0.65 * $period}] [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# groups whose budgets differ from the above
+source [file dirname [info script]]/ports.sdc

@@ -88,7 +88,8 @@ set hold_margin 10
 # Sign-off's extraction put one net of the tile 17% above the slew the router's extraction gave
 # (336 ps against a limit of 320), so repair aims 20% below the limit.
 set slew_margin 20
-set routed_hold_margin 20
+# the ports' hold budgets take the short paths from the input ports
+set routed_hold_margin 10
 set route_repair_design 1
 # a few gcell edges that the repair's buffers overfill are left to detailed routing
 set route_overflow_limit 10

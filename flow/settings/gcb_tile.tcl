@@ -8,11 +8,11 @@ set macro_libs [list $platform/lib/NLDM/fakeregfile_128x64.lib]
 # outline
 # The tile is placed in R0, MY, MX and R180, so its height is a whole number of 8.64 um steps
 # (32 rows, 135 M6 tracks) and its width of 0.432 um steps (8 sites, 9 M5 tracks), and every
-# copy stays on the rows and tracks of the top. Eleven steps hold two 33.6 um macros stacked,
-# with routing bands, and are the fewest for which four tiles at 52%, the finder and the
-# channels fit a 2:1 outline at the first synthesis's areas. The width follows from the area.
+# copy stays on the rows and tracks of the top. Ten steps still hold two 33.6 um macros stacked,
+# and with the tile's area at 52% they give the smallest die in which four tiles, the finder and
+# the channels fit a 2:1 outline. The width follows from the area.
 set utilization 0.52
-set outline_height 95.04
+set outline_height 86.4
 set step_x 0.432
 set core_margin_x 0.432
 set core_margin_y 0.54
@@ -21,9 +21,11 @@ set core_margin_y 0.54
 # Five columns of two at the west end, all in MY so that the pin edge faces east. The column
 # pitch of 31 steps leaves a 5.03 um channel east of each column for the macro's port
 # registers, test multiplexers and hold buffers. The accumulator slices, whose read-modify-write
-# loop closes in one cycle, take the columns nearest the logic.
+# loop closes in one cycle, take the columns nearest the logic. The rows are stacked down from
+# the north edge, so the band below them takes the wires of the south pins and none is left
+# empty above.
 set macro_groups {
-  {master fakeregfile_128x64 orientation MY west 1.08 rows {12.96 49.68} columns 5 pitch 13.392
+  {master fakeregfile_128x64 orientation MY west 1.08 rows {stacked 2 3.12} columns 5 pitch 13.392
    order {*acc* *list* *feat*}}
 }
 set macro_halo 1.08
@@ -37,19 +39,21 @@ set macro_halo 1.08
 # along it to the other column, so that neither channel carries the whole crossbar lengthwise.
 # The beats face the other column, as the collector merges the tiles of a row first. The hub edge
 # holds the narrow crossbar and collector ports, the clock and the reset at the corner, then the
-# high crossbar half, the distributor's buses, and the test ports at its outer end. Pins on M6
-# sit on the tile's own tracks, and M3 and M4 carry none, because no offset puts a mirrored copy
-# on their tracks and on those of M5 and M6 at once.
+# high crossbar half, the test and performance ports, and at its outer end the distributor's and
+# the finder's buses, below the feature and list columns that they feed: in the middle of the
+# edge, their 200 wires ran west along the band below the macros, which overflowed at its east
+# end. Pins on M6 sit on the tile's own tracks, and M3 and M4 carry none, because no offset puts
+# a mirrored copy on their tracks and on those of M5 and M6 at once.
 set pin_edge bottom
 set pin_layer_h M6
 set pin_layer_v M5
 set pin_corner_avoidance 2.0
 set pin_groups {
-  right  {2 92}   {{bank_data 0 63} {resp_data 0 63} beat_*}
+  right  {2 end}  {{bank_data 0 63} {resp_data 0 63} beat_*}
   bottom {2 10}   {bank_addr* bank_valid resp_tag* resp_valid edge_* drain_* drained_* gather_done done_event clk rst_n}
   bottom {12 30}  {{bank_data 64 127} {resp_data 64 127}}
-  bottom {32 58}  {feat_* list_* cnt_* wt_*}
-  bottom {60 104} {mbist_* scan_* perf_*}
+  bottom {32 58}  {mbist_* scan_* perf_*}
+  bottom {60 end} {feat_* list_* cnt_* wt_*}
 }
 
 # routing
@@ -113,9 +117,9 @@ set eco_swap_margin 20
 # gives its fanout no slew, where sign-off read 36 pins of it at up to 343 ps. Its case is lifted
 # while the ECO stage picks the drivers to swap.
 set swap_free_pins {mbist_en_q$*/QN}
-# Hold at the fast corner read about 10 ps worse once extracted than on the global routes, on the
-# short paths from the input ports, so repair on global routes aims that much further.
-set routed_hold_margin 20
+# The ports' hold budgets take the short paths from the input ports, which read about 10 ps worse
+# once extracted, and the repair on global routes aims at the flow's margin.
+set routed_hold_margin 10
 set route_repair_design 1
 # a few gcell edges that the repair's buffers overfill are left to detailed routing
 set route_overflow_limit 10

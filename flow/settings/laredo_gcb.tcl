@@ -126,9 +126,15 @@ set eco_reroute_rounds 3
 # Setup repair on the global routes may buffer the long nets of the channels, and one such run added
 # 4,525 buffers there and left 2,700 gcell edges over capacity, so at the top it only sizes cells.
 set route_setup_buffering 0
-# Hold repair on the global routes added 5,486 buffers at a margin of 20 ps, most of them in the
-# crowded channels, so the top repairs there to the margin of the tree stage.
-set routed_hold_margin 10
+# Hold repair on the global routes added 3,081 of the top's 3,842 hold buffers at a margin of 10 ps,
+# on scan links and register paths whose extracted slack without them was 15 to 32 ps. The top
+# repairs hold after the clock tree on the placement, and then on the extracted routes in the ECO
+# stage. The router's final hold slack at FF was within 1.3 ps of sign-off's at the top, so the
+# ECO repairs every slack under 5 ps to 5 ps; repaired to 10 ps, the first layout of the compact
+# outline took 1,480 buffers there.
+set route_hold_repair 0
+set routed_hold_margin 5
+set eco_hold_floor 5
 # On the global routes, design repair gives every net that runs over a partition a sharper edge
 # against its switching neighbours, a crosstalk rule that sign-off does not hold: at the top it
 # added 10,053 buffers in the channels, which then overflowed by 4,416 gcell edges. The clock

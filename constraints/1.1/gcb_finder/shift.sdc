@@ -1,2 +1,0 @@
-source constraints/gcb_finder/shift.sdc
-source [file dirname [info script]]/ports.sdc

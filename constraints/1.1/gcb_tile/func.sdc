@@ -1,2 +1,0 @@
-source constraints/gcb_tile/func.sdc
-source [file dirname [info script]]/ports.sdc

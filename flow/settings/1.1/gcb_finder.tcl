@@ -1,6 +1,0 @@
-set sdc_pattern constraints/1.1/%s/%s.sdc
-
-# timing repair
-# With the hold budgets at the ports, the short paths from the input ports that read about 10 ps worse once
-# extracted are gone, and one hold buffer a scan link was added on the global routes only to reach a 20 ps margin.
-set routed_hold_margin 10
