@@ -195,11 +195,11 @@ changed.
      - ``check-floorplan``, die area in the sign-off of each level
    * - T2
      - The 10 x 5 bump array at 43.2 um does not fit the new die: it needs
-       404.8 x 188.8 um of a 379.296 x 189.54 um die, and at 43.2 um only 9 x
-       4 bumps fit the core, 40 mA a bump over the tiles.
+       404.8 um of the 379.296 um width. At 43.2 um, 9 x 5 bumps fit, 45
+       against release 1.0's 50, about 32 mA a bump over the tiles.
      - high
-     - The pitch becomes 36.0 um (five of a net's M9 strap pitches): 10 x 5
-       bumps, 25 a rail, about 27 mA a bump over the tiles.
+     - The pitch becomes 36.0 um (five of a net's M9 strap pitches): 11 x 5
+       bumps, 28 VDD and 27 VSS, about 27 mA a bump over the tiles.
      - IR drop in the top's sign-off
    * - T3
      - The tile's column-channel pin span of 2 to 92 um is longer than the

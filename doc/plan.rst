@@ -773,25 +773,27 @@ channel to the east edge.
 ==============  ==================  ==================  ==================================
 level           die (um)            core (um)           derivation
 ==============  ==================  ==================  ==================================
-``gcb_tile``    109.296 x 95.04     108.432 x 93.96     11 steps of 8.64 um hold two
-                                                        33.6 um macros stacked with
-                                                        routing bands; width from the
-                                                        synthesized area at 52%, in
-                                                        0.432 um steps
+``gcb_tile``    120.096 x 86.4      119.232 x 85.32     10 steps of 8.64 um hold two
+                                                        33.6 um macros stacked with a
+                                                        routing band below; width from
+                                                        the synthesized area at 52%, in
+                                                        0.432 um steps (Compact outline)
 ``gcb_finder``  94.608 x 77.76      93.744 x 76.68      9 steps of 8.64 um hold a 42 um
                                                         hit store and both 6 um bin
                                                         tables; width from the area at
                                                         54%
-``laredo_gcb``  413.856 x 206.82    409.536 x 202.5     height from the tile block
-                                                        (2 x 95.04 + 12 um hub channel +
+``laredo_gcb``  379.296 x 189.54    374.976 x 185.22    height from the tile block
+                                                        (2 x 86.4 + 12 um hub channel +
                                                         margins), width for 2:1
 ==============  ==================  ==================  ==================================
 
-The RTL is frozen at commit 08f95ea, and this outline with it: the floorplan
-stage derives it from the synthesized areas of that RTL (51.9% in the tile and
+The RTL is frozen at commit 08f95ea, and the outline with it: the floorplan
+stage derives it from the synthesized areas of that RTL (52.0% in the tile and
 53.8% in the finder at the floorplan). A later RTL change needs a reason from
 a report, a review or a failing test, and the outline is derived again only
-if the synthesized area moves it by a step.
+if the synthesized area moves it by a step. Release 1.0 (commit c6817a0) had
+tiles of 11 steps (109.296 x 95.04 um) in a die of 413.856 x 206.82 um; release
+1.1 derived the compact outline below from the same RTL.
 
 Changes after the freeze:
 
@@ -847,15 +849,15 @@ unit at the other end and counted from the corner. Every bit of the crossbar
 is exchanged between the tile rows and between the tile columns, four wires a
 bit across each centre line. The low half of the bank and response data
 (bits 0 to 63) and the result beats are on M6 along the column-channel edge
-(2 to 92 um), where the tiles of a row face each other and the collector
+(2 um to the far corner less 2 um), where the tiles of a row face each other and the collector
 merges their beats first. The high half (bits 64 to 127) is on M5 along the
 hub edge (12 to 30 um), where the tiles of a column face each other across
 the hub channel. Neither channel then carries the whole crossbar lengthwise.
 The narrow crossbar and collector ports, the clock and the reset are on M5
-at the corner of the hub edge (2 to 10 um), the distributor's buses next (32
-to 58 um), and the test, scan and performance ports at the outer end (60 to
-104 um). The finder's pins are
-on M5 along its south edge, facing the west region. The partitions' abstracts
+at the corner of the hub edge (2 to 10 um), the test, scan and performance
+ports next (32 to 58 um), and the distributor's and the finder's buses at the
+outer end (60 um to the far corner less 2 um), below the feature and list
+columns that they feed. The finder's pins are on M5 along its south edge, facing the west region. The partitions' abstracts
 block each of their own M6 tracks as one minimum-width wire, so the top's
 third track stays usable, and block M1 to M5 whole but for a gap at each pin.
 The gap opens the pin's track for two pitches beyond the pin and keeps the
@@ -867,7 +869,7 @@ the west and east edges and on M7 on the south edge.
 Compact outline
 ~~~~~~~~~~~~~~~
 
-Release 1.1 (configuration ``1.1``) recovers area with the RTL unchanged: the
+Release 1.1 recovers area with the RTL unchanged: the
 outline of release 1.0 left the west region and the band above the tiles'
 macros nearly empty, and release 1.1 aims at a die of at most 72,000 um2. It
 keeps the arrangement above, and the finder's outline, and derives a smaller
@@ -931,10 +933,10 @@ area reshaped to 65.664 x 112.32 um would let a 9-step tile give about
 logic. That outline was not tried, because it needs a new floorplan of the
 finder, whose two hit stores then stack.
 
-At the bump pitch of 43.2 um only 9 x 4 bumps fit the new core, about 40 mA a
-bump over the tiles. The pitch becomes 36.0 um, five of a net's M9 strap
-pitches, which gives 10 x 5 bumps centred on the die, 25 a rail, about 27 mA
-a bump over the tiles at release 1.0's 386 mW. The drop budget stays 1% inside a partition
+At the bump pitch of 43.2 um, 9 x 5 bumps fit the new die, 45 against 50,
+about 32 mA a bump over the tiles. The pitch becomes 36.0 um, five of a net's
+M9 strap pitches, which gives 11 x 5 bumps centred on the die, 28 VDD and 27
+VSS, about 27 mA a bump over the tiles at release 1.0's 386 mW. The drop budget stays 1% inside a partition
 and 2% at the top.
 
 Clocks
@@ -976,9 +978,13 @@ Routing and repair
 
 Each level is repaired for slew, capacitance, fanout, setup and hold after
 placement and after the clock tree. On the global routes the partitions are
-repaired again in full. The top only sizes cells there for setup and adds
-hold buffers, because buffers on the global routes fill its channels
-(runs/route_top_third.rst). Detailed routing follows. Where it does not close,
+repaired again in full, hold to a margin of 10 ps, as their ports' hold
+budgets take the short paths from the input ports. The top only sizes cells
+there for setup, because buffers on the global routes fill its channels
+(runs/route_top_third.rst), and it adds no hold buffers there: in release 1.0
+hold repair on the global routes added 3,081 of its 3,842 hold buffers, on
+paths whose extracted slack without them was 15 to 32 ps. Detailed routing
+follows. Where it does not close,
 it starts again while the starts gain, within 30 minutes.
 
 The ECO stage then works on the routed database with the route stage's
@@ -990,13 +996,16 @@ any cell changes, the drivers of nets over or near the slew limit take the
 SLVT cell of their own size, and at the top the nets still over the limit
 whose wire runs more than 1.5 times their pins' half-perimeter are routed
 again ahead of the others, bounded to that length. A step that leaves more
-markers or worse figures is dropped with its database.
+markers or worse figures is dropped with its database. At the top the ECO
+stage repairs every hold slack under 5 ps to 5 ps, because the router's final
+hold slack at FF was within 1.3 ps of sign-off's in release 1.0. Repaired to
+10 ps, the first layout of the compact outline took 1,480 buffers there.
 
 Bump map
 ~~~~~~~~
 
-The top's M9 straps are fed from a regular array of 50 bumps above the block,
-10 columns by 5 rows at a pitch of 43.2 um in both directions, centred on the
+The top's M9 straps are fed from a regular array of 55 bumps above the block,
+11 columns by 5 rows at a pitch of 36.0 um in both directions, centred on the
 die. VDD and VSS alternate along every row and every column, and the bump in
 the south-west corner is VDD, so each inner bump has four neighbours of the
 other rail. A pad connects only to the M9 straps of its own net that lie wholly under
@@ -1005,10 +1014,10 @@ it, along the full height of the pad.
 ==============  ======================================================
 item            value
 ==============  ======================================================
-pitch           43.2 um in x and y (six pitches of a net's M9 straps)
+pitch           36.0 um in x and y (five pitches of a net's M9 straps)
 pad             16 um square
-bumps           10 x 5, 25 VDD and 25 VSS
-first bump      VDD at (12.528, 17.010) um
+bumps           11 x 5, 28 VDD and 27 VSS
+first bump      VDD at (9.648, 22.770) um
 feed            points one strap width apart along each strap of the
                 bump's net under its pad
 ==============  ======================================================
@@ -1017,8 +1026,10 @@ The block draws about 380 mW at the typical corner (14.2 mW in the top's own
 cells, 84 mW in each tile and 30 mW in the finder at their own sign-off runs),
 which is 545 mA a rail at 0.7 V, nearly nine tenths of it in the tiles. A net's
 M9 straps repeat every 7.2 um and a bump feeds only its own net, so the pitch
-is a multiple of 7.2 um. 43.2 um lies in the customary flip-chip range of 40 to
-50 um and leaves about 35 mA for each bump over the tiles.
+is a multiple of 7.2 um. Release 1.0 used 43.2 um, 10 x 5 bumps on its larger
+die; on the compact die 9 x 5 of them fit, about 32 mA for each bump over the
+tiles, so the pitch is 36.0 um, which leaves about 27 mA for each of the 35
+bumps over the tiles.
 
 The sign-off takes the feed points as the power sources of VDD and VSS from an
 included file, generated from the top's finished DEF by

@@ -1,0 +1,95 @@
+Compact outline and hold budgets
+================================
+
+Release 1.0 (commit c6817a0) was signed off on a die of 413.856 x 206.82 um
+with 12,417 hold buffers over the chip (2,003 in each tile, 563 in the
+finder, 3,842 at the top). These runs derived a smaller outline, gave the
+partition ports hold budgets and moved the top's hold repair off the global
+routes. They ran in a configuration of their own (``CONFIG=1.1``, commits
+ebaca3d to f75ec5e), which commit f91c696 folded into the default build.
+
+Where the hold buffers were
+---------------------------
+
+A timer session on release 1.0's finished layouts at FF followed each hold
+buffer to the path it serves (worst of ``func`` and ``shift``):
+
+==============  ========  ========  ==========  ==========  ========  ============  =====
+level           scan SI   register  from input  macro pin   from      other         total
+                          to reg.   port                    partition
+==============  ========  ========  ==========  ==========  ========  ============  =====
+``laredo_gcb``  1,749     869       429         .           457       338           3,842
+``gcb_tile``    442       1         1,220       340         .         0             2,003
+``gcb_finder``  331       1         151         80          .         0             563
+==============  ========  ========  ==========  ==========  ========  ============  =====
+
+The tile's input-port buffers came from a minimum input delay of 0 counted
+from the mean clock arrival, with the capture flops 15 to 18 ps later on the
+tree, 3 or 4 buffers a bit. At the top, 3,081 of the 3,842 had been added by
+hold repair on the global routes; on the extracted layout their paths would
+have held 15 to 32 ps without them. In ``shift`` the reg_clk and core trees,
+both on ``scan_clk``, sit up to 66 ps apart, which took 650 buffers on the
+register port's paths and outputs. The same sessions measured the top's
+least arrival at every partition pin, flat (doc/budgets.rst, Hold budgets of
+release 1.1).
+
+Outline
+-------
+
+The floorplan stage derives each outline from the synthesized areas. With
+tiles of 10 steps (86.4 um) it gave::
+
+    floorplan: die 120.096 x 86.400 um, cells 2481.2 um2, macros 2809.0 um2, utilization 52.0%
+    floorplan: fakeregfile_128x64 rows at 12.96 49.68000000000001 um
+    floorplan: die 379.296 x 189.540 um, cells 2583.7 um2, macros 48861.9 um2, utilization 74.1%
+
+The tile's width was rounded down a step (120.528 um would exceed the
+die-area goal of 10,388 um2). A trial with tiles of 9 steps (77.76 um)
+placed the tile at 133.488 x 77.76 um (52.0%), and the top's floorplan
+stopped::
+
+    Error: floorplan.tcl, 75 floorplan: the west column has no room for the finder
+
+That west column is 51.8 um wide against the finder's 94.608 um. The trial's
+settings were not committed.
+
+Tile pins
+---------
+
+The first tile of 10 steps kept release 1.0's pin order, with the
+distributor's and the finder's buses in the middle of the hub edge (32 to
+58 um from the corner). Its global route stopped with 374 gcell edges over
+capacity after repair, 368 of them horizontal, 200 in the band below the
+macros at x 40 to 70 um and y 0 to 20 um, where about 200 feature and list
+wires ran west to the feature and list columns. Release 1.0's tile had 114
+there. With those buses at the outer end of the edge, below the columns that
+they feed, and the test and performance ports in the middle, the global route
+ended with 2 edges over capacity before repair.
+
+First layouts
+-------------
+
+==============================  =========  =========  ==========  =========
+layout                          tile       finder     top         chip
+                                hold bufs  hold bufs  hold bufs   hold bufs
+==============================  =========  =========  ==========  =========
+release 1.0 (c6817a0)           2,003      563        3,842       12,417
+first budgets (70e710f)         651        198        2,743       5,545
+reviewed budgets (dd902b4),     781        216        .           .
+partitions only
+==============================  =========  =========  ==========  =========
+
+The first top (on the first budgets' partitions) added 1,236 hold buffers in
+the tree stage and none on the global routes; its global route ended with no
+gcell edge over capacity and detailed routing with no marker. Its ECO stage,
+which then repaired every hold slack under 10 ps to 10 ps, added 1,480 more.
+In release 1.0 the router's final hold slack at FF was 1.3 ps above
+sign-off's at the top (11.2 against 9.9 ps), 3.8 ps below it in the tile and
+0.9 ps above it in the finder, so the top's ECO now repairs slack under 5 ps
+to 5 ps.
+
+The review of the changed plan (doc/design_review.rst, Review of release
+1.1) lowered the budgets to the lesser of the flat and the views'
+measurement and gave the feature write and ``beat_valid`` setup shares of
+their own. With those constraints the tile's router setup slack fell from
++42.1 to +21.2 ps at SS, and its hold buffers rose from 651 to 781.
