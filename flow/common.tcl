@@ -22,6 +22,9 @@ if {[info exists ::env(THREADS)]} {
   set_thread_count $::env(THREADS)
 }
 
+# options of the router's own for a hold repair, which its hooks may give
+set hold_repair_options {}
+
 # hooks hold the router's own commands, so that flow/ runs on any OpenROAD
 proc flow_hook {name} {
   if {[file exists tools/hooks/$name.tcl]} {

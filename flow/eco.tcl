@@ -459,7 +459,7 @@ if {[misses max]} {
 }
 if {[misses min]} {
   set margin [expr {[info exists routed_hold_margin] ? $routed_hold_margin : $hold_margin}]
-  repair_timing -hold -hold_margin $margin
+  repair_timing -hold -hold_margin $margin {*}$hold_repair_options
 }
 
 # Cells that the repairs left as they were are locked while the new and resized ones are legalized,
