@@ -24,10 +24,13 @@ item                       ``func``, ``mbist``    ``shift``           derivation
 clock on the ``clk`` port  ``clk``, 959.6 ps      ``scan_clk``,       the mode's constraints
                                                   10,000 ps
 outside share, setup       623.7 ps               6,500 ps            0.65 of the period, as the
-                                                                      maximum input and output delay
+                                                                      maximum input and output delay;
+                                                                      the tile's feature write 0.69
+                                                                      and ``beat_valid`` 0.77
 inside share, setup        335.9 ps               3,500 ps            the rest, which holds the 30 ps
                                                                       setup uncertainty
-outside minimum, hold      0                      0                   minimum input and output delay
+outside minimum, hold      0 to 90 ps by group    the same            minimum input and output delay
+                                                                      (Hold budgets of release 1.1)
 hold uncertainty           8 ps                   8 ps
 reference of the delays    mean clock arrival at  the same            sign-off's ``at_mean_arrival``
                            the partition's own                        on the clock-tree layout
@@ -263,7 +266,7 @@ layout.
 Hold budgets of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.1 (configuration ``1.1``) gives every partition port a minimum
+Release 1.1 gives every partition port a minimum
 outside delay in place of 0. Each is the least that the top adds on any pin
 of the group in release 1.0, taken over two measurements, less a margin of
 15 ps and rounded down to 5 ps: the table above (the top on the partitions'

@@ -93,3 +93,47 @@ The review of the changed plan (doc/design_review.rst, Review of release
 measurement and gave the feature write and ``beat_valid`` setup shares of
 their own. With those constraints the tile's router setup slack fell from
 +42.1 to +21.2 ps at SS, and its hold buffers rose from 651 to 781.
+
+First clean run
+---------------
+
+A ``make signoff`` from a fresh clone of commit f91c696 with an empty build
+folder was stopped after the top's ECO stage. Its tile read the tile's own
+port shares in synthesis as well (the folded constraints), so its netlist
+and layout differ from the configuration's: 921 hold buffers, router setup
++51.6 ps at SS. The top's global route ended with one gcell edge over
+capacity after repair, horizontal, at (261.1, 91.8) um in the hub channel
+4 um east of the crossing, where release 1.0 had 18. The top's tree stage
+added 1,167 hold buffers, and the ECO stage found 5 ends under its 5 ps floor
+and inserted 1,820 buffers::
+
+    [INFO RSZ-0046] Found 5 endpoints with hold violations.
+        0 |       0 |       0 |            0 |    +0.0% |   4.580 |   0.000 | u_collector.queue\[139\]$_DFFE_PP_/SI
+    final |     322 |    1820 |            0 |    +0.3% |   5.132 |   0.000 | reg_rdata[27]
+
+On the route stage's extraction 1,253 of the 1,294 ends that those buffers
+serve already held 10 to 35 ps. The router's hold repair keeps slack in hand
+at ends that meet the margin, so the ECO now mends only the ends that miss
+(the router's own option, given by its hook). On a copy of that routed top
+the same ECO then added 12 buffers and ended at +5.3 ps at FF. The chip would
+have held 6,908 hold buffers with the 1,820, and about 5,100 with the 12.
+
+Classified as before, the first clean run's hold buffers were:
+
+==============  ========  ========  ==========  ==========  ========  ============  =====
+level           scan SI   register  from input  macro pin   from      other         total
+                          to reg.   port                    partition
+==============  ========  ========  ==========  ==========  ========  ============  =====
+``laredo_gcb``  1,231     246       1,107       .           283       141           3,008
+``gcb_tile``    87        0         728         106         .         0             921
+``gcb_finder``  31        0         108         77          .         0             216
+==============  ========  ========  ==========  ==========  ========  ============  =====
+
+The tile's remaining input-port buffers are mostly on the feature and list
+ports (344 and 180), whose port registers now sit on late leaves of the
+tile's tree, about 21 ps after the register that the budgets count from, so
+a budget of 25 ps still leaves the feature ports 8.6 ps short without their
+buffers. The tree and route stages' repair also keeps slack in hand there
+(35 ps at a path that needed about 13 ps of buffering for its 10 ps margin);
+those stages were left as they were, as the partitions' layouts were then
+already in sign-off.
