@@ -21,28 +21,20 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# a buffer of its own after each input port that meets logic other than registers, so that no
-# port drives a gate directly, and after each asynchronous input
+# a buffer of its own after each input port, so that no port meets a gate or a register directly
+# Each is kept out of repair: the tree stage's setup repair removed reg_rst_n's buffer, which no timing
+# needs, and with the ports' hold budgets the tile's port registers lost the hold buffers that stood
+# between 37 ports and their registers.
 set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports || [$bterm getName] in $held_ports} {
     continue
   }
-  set gates [lmap iterm [$net getITerms] {
-    expr {[[[$iterm getInst] getMaster] isSequential] || [[[$iterm getInst] getMaster] isBlock] ? [continue] : $iterm}
-  }]
-  if {[llength $gates] || [$bterm getName] in $async_inputs} {
-    insert_buffer -buffer_cell $port_buffer -load_pins [get_pins -of_objects [get_nets [$net getName]]] \
-      -buffer_name port_buffer -net_name port_net
-  }
-
-  # The tree stage's setup repair removed reg_rst_n's buffer, which no timing needs, so the
-  # buffer of an asynchronous input is kept out of repair.
-  if {[$bterm getName] in $async_inputs} {
-    foreach iterm [[$bterm getNet] getITerms] {
-      [$iterm getInst] setDoNotTouch 1
-    }
+  insert_buffer -buffer_cell $port_buffer -load_pins [get_pins -of_objects [get_nets [$net getName]]] \
+    -buffer_name port_buffer -net_name port_net
+  foreach iterm [[$bterm getNet] getITerms] {
+    [$iterm getInst] setDoNotTouch 1
   }
 }
 
