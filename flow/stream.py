@@ -18,9 +18,16 @@ top_cell = layout.cell(top)
 if top_cell is None:
     raise RuntimeError(f"stream: the DEF has no cell {top}")
 
+# Via cells take the design's name, so that a partition's vias keep their own cells in the top's GDS:
+# the tile and the finder each had a VIA_VIA56_3_2_66_58 with its own M6 enclosure, and reading both
+# into one cell drew the union in every copy.
+for cell in layout.each_cell():
+    if cell.name.startswith(via_prefix):
+        cell.name = f"{top}_{cell.name}"
+
 # the cells' own layouts replace the outlines and pins that their LEF gave them
 for cell in layout.each_cell():
-    if cell.cell_index() != top_cell.cell_index() and not cell.name.startswith(via_prefix):
+    if cell.cell_index() != top_cell.cell_index() and not cell.name.startswith(f"{top}_{via_prefix}"):
         cell.clear()
 for path in gds.split():
     layout.read(path)
