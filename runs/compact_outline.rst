@@ -188,3 +188,19 @@ union. Release 1.0's partitions had no such pair. The GDS writer now names
 via cells after their design (commit 7266cd3). Streamed again with that
 change, every cell under each partition in the top's GDS held its own GDS's
 geometry, and the run was stopped in the top's DRC.
+
+Fourth clean run
+----------------
+
+A ``make signoff`` from a fresh clone of commit 7266cd3 (signoff-17, the
+sign-off command at 7 and 14 jobs) rebuilt every level's DEF byte for byte as
+the third run had; only the GDS's via cell names differ. Both partitions
+passed with the third run's figures::
+
+    SIGNOFF PASS gcb_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS gcb_finder: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The top's run had started when this record was written and had not ended, so
+release 1.1 is not signed off. Its own checks beside the partitions' runs
+(floorplan, scan shift and memory test on the assembled netlist, four-state
+check) had passed and ``arrival`` had failed as before.

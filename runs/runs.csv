@@ -93,3 +93,5 @@ clean-b,2026-12-26,0ca82b2,gcb_finder,signoff,41.2,0.0,9.3,,0,3486.0,21077,folde
 signoff-16,2026-12-26,1a988dc,gcb_tile,signoff,54.5,0.0,6.5,,0,3042.4,20311,folded candidate from a fresh clone; SIGNOFF PASS (28 checks); 615 hold buffers; power 84.8 mW; drop 0.58%
 signoff-16,2026-12-26,1a988dc,gcb_finder,signoff,56.9,0.0,8.2,,0,3485.1,21099,folded candidate from a fresh clone; SIGNOFF PASS (28 checks); 200 hold buffers; power 30.5 mW
 signoff-16,2026-12-26,1a988dc,laredo_gcb,signoff,22.7,0.0,,0,,,22863,folded candidate; LVS FAIL (gds/cells: the partitions' VIA_VIA56_3_2_66_58 differed and the merge drew their union); stopped in DRC; 1245 hold buffers; chip 3905
+signoff-17,2026-12-26,7266cd3,gcb_tile,signoff,54.5,0.0,6.5,,0,3042.4,20311,folded candidate from a fresh clone; DEF byte for byte that of signoff-16; SIGNOFF PASS (28 checks)
+signoff-17,2026-12-26,7266cd3,gcb_finder,signoff,56.9,0.0,8.2,,0,3485.1,21099,folded candidate from a fresh clone; DEF byte for byte that of signoff-16; SIGNOFF PASS (28 checks)
