@@ -200,7 +200,12 @@ passed with the third run's figures::
     SIGNOFF PASS gcb_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS gcb_finder: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The top's run had started when this record was written and had not ended, so
-release 1.1 is not signed off. Its own checks beside the partitions' runs
+The top's run passed 26 checks, LVS among them, and was still in its DRC,
+levels and goals checks when this record was written, so release 1.1 is not
+signed off::
+
+    PASS  slack        54 of 54 items passed, 538 s
+    PASS  ir           2 of 2 items passed, 1321 s
+    PASS  lvs          7 of 7 items passed, 1531 s Its own checks beside the partitions' runs
 (floorplan, scan shift and memory test on the assembled netlist, four-state
 check) had passed and ``arrival`` had failed as before.
