@@ -737,15 +737,15 @@ placed as 132,273, 17% over the estimate. The figures are those of the clean
 ``make signoff`` run recorded in runs/ (Clean sign-off run); ``make
 counts`` and ``make placed-counts`` give them.
 
-===============  ========  ===========  ======  ==========  =====  ======  =====  =====  ======
-level            estimate  synthesized  placed  clock tree  hold   repair  port   ties   other
+==============  ========  ===========  =======  ==========  =====  ======  =======  ====  =====
+level           estimate  synthesized  placed   clock tree  hold   repair  port     ties  other
                                                                            buffers
-===============  ========  ===========  ======  ==========  =====  ======  =====  =====  ======
-``gcb_tile``     20,000    16,964       21,471  131         2,003  1,776   90     639    -132
-``gcb_finder``   20,000    19,573       21,424  124         563    1,081   123    0      -40
-top's own        13,000    15,968       24,965  212         3,842  4,712   229    0      2
-chip, 4 tiles    113,000   103,397      132,273
-===============  ========  ===========  ======  ==========  =====  ======  =====  =====  ======
+==============  ========  ===========  =======  ==========  =====  ======  =======  ====  =====
+``gcb_tile``    20,000    16,964       21,471   131         2,003  1,776   90       639   -132
+``gcb_finder``  20,000    19,573       21,424   124         563    1,081   123      0     -40
+top's own       13,000    15,968       24,965   212         3,842  4,712   229      0     2
+chip, 4 tiles   113,000   103,397      132,273
+==============  ========  ===========  =======  ==========  =====  ======  =======  ====  =====
 
 Placement adds 28% to the synthesized count, almost all of it buffers. Hold
 repair adds 2,003 cells in each tile, 1,220 of them on paths from its input

@@ -16,14 +16,14 @@ Where the hold buffers were
 A timer session on release 1.0's finished layouts at FF followed each hold
 buffer to the path it serves (worst of ``func`` and ``shift``):
 
-==============  ========  ========  ==========  ==========  ========  ============  =====
-level           scan SI   register  from input  macro pin   from      other         total
+==============  ========  ========  ==========  ==========  =========  ============  =====
+level           scan SI   register  from input  macro pin   from       other         total
                           to reg.   port                    partition
-==============  ========  ========  ==========  ==========  ========  ============  =====
-``laredo_gcb``  1,749     869       429         .           457       338           3,842
-``gcb_tile``    442       1         1,220       340         .         0             2,003
-``gcb_finder``  331       1         151         80          .         0             563
-==============  ========  ========  ==========  ==========  ========  ============  =====
+==============  ========  ========  ==========  ==========  =========  ============  =====
+``laredo_gcb``  1,749     869       429         .           457        338           3,842
+``gcb_tile``    442       1         1,220       340         .          0             2,003
+``gcb_finder``  331       1         151         80          .          0             563
+==============  ========  ========  ==========  ==========  =========  ============  =====
 
 The tile's input-port buffers came from a minimum input delay of 0 counted
 from the mean clock arrival, with the capture flops 15 to 18 ps later on the
@@ -122,14 +122,14 @@ have held 6,908 hold buffers with the 1,820, and about 5,100 with the 12.
 
 Classified as before, the first clean run's hold buffers were:
 
-==============  ========  ========  ==========  ==========  ========  ============  =====
-level           scan SI   register  from input  macro pin   from      other         total
+==============  ========  ========  ==========  ==========  =========  ============  =====
+level           scan SI   register  from input  macro pin   from       other         total
                           to reg.   port                    partition
-==============  ========  ========  ==========  ==========  ========  ============  =====
-``laredo_gcb``  1,231     246       1,107       .           283       141           3,008
-``gcb_tile``    87        0         728         106         .         0             921
-``gcb_finder``  31        0         108         77          .         0             216
-==============  ========  ========  ==========  ==========  ========  ============  =====
+==============  ========  ========  ==========  ==========  =========  ============  =====
+``laredo_gcb``  1,231     246       1,107       .           283        141           3,008
+``gcb_tile``    87        0         728         106         .          0             921
+``gcb_finder``  31        0         108         77          .          0             216
+==============  ========  ========  ==========  ==========  =========  ============  =====
 
 The tile's remaining input-port buffers are mostly on the feature and list
 ports (344 and 180), whose port registers now sit on late leaves of the
@@ -206,6 +206,8 @@ signed off::
 
     PASS  slack        54 of 54 items passed, 538 s
     PASS  ir           2 of 2 items passed, 1321 s
-    PASS  lvs          7 of 7 items passed, 1531 s Its own checks beside the partitions' runs
-(floorplan, scan shift and memory test on the assembled netlist, four-state
-check) had passed and ``arrival`` had failed as before.
+    PASS  lvs          7 of 7 items passed, 1531 s
+
+Its own checks beside the partitions' runs (floorplan, scan shift and memory
+test on the assembled netlist, four-state check) had passed and ``arrival``
+had failed as before.
