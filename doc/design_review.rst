@@ -244,8 +244,11 @@ changed.
      - The 6,000 hold-buffer target rests on the placement-stage repair not
        adding back the 3,081 buffers that the global routes added.
      - medium
-     - Measured on the first layout of the new outline: the top's tree stage
-       added 1,236 and the route stage none.
+     - Measured: in the layout of commit 1a988dc the top's tree stage adds
+       1,238 hold buffers, the route stage 4 and the ECO 3, 1,245 in all, and
+       the chip holds 3,905. The ECO's repair, which kept slack in hand at
+       ends that already met its margin, had first added 1,820
+       (runs/compact_outline.rst).
      - placed cells by origin (``make placed-counts``)
    * - T9
      - The top overruns its 65% on the feature write (639.4 ps) and on

@@ -4,16 +4,18 @@ Integration notes
 Laredo-GCB is delivered as one hard block, ``laredo_gcb``, with its five
 partitions (``gcb_tile`` four times and ``gcb_finder``) assembled inside it.
 The trigger processor places six copies, one per sector. The die is
-413.856 x 206.82 um. Ports and registers are described in the interface
+379.296 x 189.54 um. Ports and registers are described in the interface
 description (Laredo-GCB interface), the function in the specification
 (Laredo-GCB specification), and the budgets between the top and its
 partitions in Partition port budgets.
 
-Figures on this page come from the top's finished layout of route-8 at commit
-90db6ea, which signoff-14 signed off, and from the partitions' layouts signed
-off at commit 3256bc4 (signoff-10 for the tile, signoff-12 for the finder),
-unless a row says otherwise. The clean ``make signoff`` of commit e59cacb
-(signoff-15) rebuilt all of them byte for byte and repeated these figures.
+The die, the pins and the bumps on this page are those of release 1.1
+(commit 7266cd3). The other figures are those of release 1.0 (commit
+c6817a0), from the top's finished layout of route-8 at commit 90db6ea, which
+signoff-14 signed off, and from the partitions' layouts signed off at commit
+3256bc4 (signoff-10 for the tile, signoff-12 for the finder), unless a row
+says otherwise; release 1.1's own are in its run record
+(runs/make_signoff_1_1.rst) and in Partition port budgets.
 
 Views
 -----
@@ -78,27 +80,27 @@ east edges and along x on the south edge, from the top's finished DEF.
 =====  =====  ============================================  =====  =================
 edge   layer  ports                                         pins   position (um)
 =====  =====  ============================================  =====  =================
-west   M6     ``hit_ready``                                 1      86.608
-west   M6     ``hit_valid``                                 1      87.376
-west   M6     ``hit_last``                                  1      94.672
-west   M6     ``hit_data[151:0]``                           152    94.800 to 115.152
-east   M6     ``res_data[191:0]``                           192    83.280 to 123.216
-east   M6     ``res_last``, ``res_ready``, ``res_valid``    3      91.984 to 92.240
-south  M7     ``scan_in``, ``scan_out`` bits 0 to 10        22     70.672 to 325.584
-south  M7     ``scan_in``, ``scan_out`` bits 52 to 63       24     86.608 to 169.424
-south  M7     ``scan_en``                                   1      128.848
-south  M7     ``reg_write``, ``reg_wdata[31:0]``,           76     159.440 to 169.296
+west   M6     ``hit_ready``                                 1      74.064
+west   M6     ``hit_valid``                                 1      74.320
+west   M6     ``hit_last``                                  1      74.576
+west   M6     ``hit_data[151:0]``                           152    78.544 to 97.872
+east   M6     ``res_data[191:0]``                           192    74.704 to 114.512
+east   M6     ``res_last``, ``res_ready``, ``res_valid``    3      91.472 to 91.728
+south  M7     ``scan_in``, ``scan_out`` bits 0 to 10        22     12.496 to 274.128
+south  M7     ``scan_in``, ``scan_out`` bits 52 to 63       24     30.416 to 113.360
+south  M7     ``scan_en``                                   1      30.544
+south  M7     ``reg_write``, ``reg_wdata[31:0]``,           76     103.248 to 111.440
               ``reg_addr[7:0]``, ``reg_rdata[31:0]``,
               ``reg_rst_n``, ``reg_req``, ``reg_ack``
-south  M7     ``scan_in[11]``, ``scan_out[11]``             2      159.056 to 170.192
-south  M7     ``reg_clk``                                   1      168.144
-south  M7     ``test_mode``                                 1      169.936
-south  M7     ``scan_clk``                                  1      170.064
-south  M7     ``scan_in``, ``scan_out`` bits 12 to 21 and   40     192.720 to 286.288
+south  M7     ``scan_in[11]``, ``scan_out[11]``             2      102.608 to 113.872
+south  M7     ``reg_clk``                                   1      112.336
+south  M7     ``scan_clk``                                  1      113.232
+south  M7     ``test_mode``                                 1      113.488
+south  M7     ``scan_in``, ``scan_out`` bits 12 to 21 and   40     127.952 to 240.720
               32 to 41
-south  M7     ``clk``                                       1      296.272
-south  M7     ``rst_n``                                     1      297.552
-south  M7     ``scan_in``, ``scan_out`` bits 22 to 31 and   40     306.128 to 399.824
+south  M7     ``clk``                                       1      250.896
+south  M7     ``rst_n``                                     1      252.176
+south  M7     ``scan_in``, ``scan_out`` bits 22 to 31 and   40     261.072 to 373.840
               42 to 51
 =====  =====  ============================================  =====  =================
 
@@ -292,11 +294,11 @@ array above the block (Laredo-GCB specification, Bump map).
 ==================  ==========================================================
 item                value
 ==================  ==========================================================
-bumps               10 x 5 at 43.2 um in x and y, 25 ``VDD`` and 25 ``VSS``,
+bumps               11 x 5 at 36.0 um in x and y, 28 ``VDD`` and 27 ``VSS``,
                     alternating along every row and column
 pad                 16 um square, touching only the M9 straps of its own net
                     that lie wholly under it
-first bump          ``VDD`` at (12.528, 17.010) um
+first bump          ``VDD`` at (9.648, 22.770) um
 power, TT           386.1 mW in the workload run (signoff-14), of which
                     85.0 mW in each tile (signoff-10), 30.6 mW in the finder
                     (signoff-12) and 15.4 mW in the top's own cells

@@ -732,31 +732,35 @@ Size
 
 The requirements estimate 20,000 cells for each tile, 20,000 for the finder
 and 13,000 for the top's own logic, about 113,000 placed cells with four
-tiles. At 6 distance units the design synthesizes to 103,397 cells and is
-placed as 132,273, 17% over the estimate. The figures are those of the clean
-``make signoff`` run recorded in runs/ (Clean sign-off run); ``make
-counts`` and ``make placed-counts`` give them.
+tiles. At 6 distance units the design synthesizes to 103,107 cells and is
+placed as 125,206, 11% over the estimate. The figures are those of the clean
+``make signoff`` runs of release 1.1 recorded in runs/ (signoff-16 and
+signoff-17, whose builds are the same); ``make counts`` and ``make
+placed-counts`` give them.
 
-===============  ========  ===========  ======  ==========  =====  ======  =====  =====  ======
-level            estimate  synthesized  placed  clock tree  hold   repair  port   ties   other
+==============  ========  ===========  =======  ==========  =====  ======  =======  ====  =====
+level           estimate  synthesized  placed   clock tree  hold   repair  port     ties  other
                                                                            buffers
-===============  ========  ===========  ======  ==========  =====  ======  =====  =====  ======
-``gcb_tile``     20,000    16,964       21,471  131         2,003  1,776   90     639    -132
-``gcb_finder``   20,000    19,573       21,424  124         563    1,081   123    0      -40
-top's own        13,000    15,968       24,965  212         3,842  4,712   229    0      2
-chip, 4 tiles    113,000   103,397      132,273
-===============  ========  ===========  ======  ==========  =====  ======  =====  =====  ======
+==============  ========  ===========  =======  ==========  =====  ======  =======  ====  =====
+``gcb_tile``    20,000    16,929       20,311   96          615    1,775   409      639   -152
+``gcb_finder``  20,000    19,573       21,099   124         200    1,081   161      0     -40
+top's own       13,000    15,818       22,863   166         1,245  5,300   280      0     54
+chip, 4 tiles   113,000   103,107      125,206
+==============  ========  ===========  =======  ==========  =====  ======  =======  ====  =====
 
-Placement adds 28% to the synthesized count, almost all of it buffers. Hold
-repair adds 2,003 cells in each tile, 1,220 of them on paths from its input
-ports, whose minimum outside delay is 0 (Partition port budgets), and 3,842 at
-the top. Repair of setup, slew and fan-out adds 1,776 cells in each tile and
-4,712 at the top, where the wires between the partitions run up to 250 um.
-The tile's ties drive the write masks of its macros, one tie a bit, and other
-is what remains after the cells that repair removed or remapped. Distance
-units move size most, and 6 units keep the finder under the estimate made
-for 8. The first synthesis, of earlier RTL, gave 24,373 cells for the tile
-and 24,810 for the finder (runs/synthesis.rst).
+Placement adds 21% to the synthesized count, almost all of it buffers. Hold
+repair adds 615 cells in each tile, 200 in the finder and 1,245 at the top,
+3,905 over the chip against 12,417 in release 1.0 (commit c6817a0), where a
+minimum outside delay of 0 at the partition ports took 1,220 of each tile's
+2,003 and hold repair on the top's global routes 3,081 of its 3,842
+(runs/compact_outline.rst). Every input port takes a port buffer. Repair of
+setup, slew and fan-out adds 1,775 cells in each tile and 5,300 at the top,
+where the wires between the partitions run up to 250 um. The tile's ties
+drive the write masks of its macros, one tie a bit, and other is what
+remains after the cells that repair removed or remapped. Distance units move
+size most, and 6 units keep the finder under the estimate made for 8. The
+first synthesis, of earlier RTL, gave 24,373 cells for the tile and 24,810
+for the finder (runs/synthesis.rst).
 
 Floorplan
 ---------

@@ -5,8 +5,9 @@ Release 1.0 (commit c6817a0) was signed off on a die of 413.856 x 206.82 um
 with 12,417 hold buffers over the chip (2,003 in each tile, 563 in the
 finder, 3,842 at the top). These runs derived a smaller outline, gave the
 partition ports hold budgets and moved the top's hold repair off the global
-routes. They ran in a configuration of their own (``CONFIG=1.1``, commits
-ebaca3d to f75ec5e), which commit f91c696 folded into the default build.
+routes. They ran in a configuration of their own (``CONFIG=1.1``, from
+commit ebaca3d), and the clean runs below on the build into which commit
+f91c696 folded that configuration.
 
 Where the hold buffers were
 ---------------------------
@@ -14,14 +15,14 @@ Where the hold buffers were
 A timer session on release 1.0's finished layouts at FF followed each hold
 buffer to the path it serves (worst of ``func`` and ``shift``):
 
-==============  ========  ========  ==========  ==========  ========  ============  =====
-level           scan SI   register  from input  macro pin   from      other         total
+==============  ========  ========  ==========  ==========  =========  ============  =====
+level           scan SI   register  from input  macro pin   from       other         total
                           to reg.   port                    partition
-==============  ========  ========  ==========  ==========  ========  ============  =====
-``laredo_gcb``  1,749     869       429         .           457       338           3,842
-``gcb_tile``    442       1         1,220       340         .         0             2,003
-``gcb_finder``  331       1         151         80          .         0             563
-==============  ========  ========  ==========  ==========  ========  ============  =====
+==============  ========  ========  ==========  ==========  =========  ============  =====
+``laredo_gcb``  1,749     869       429         .           457        338           3,842
+``gcb_tile``    442       1         1,220       340         .          0             2,003
+``gcb_finder``  331       1         151         80          .          0             563
+==============  ========  ========  ==========  ==========  =========  ============  =====
 
 The tile's input-port buffers came from a minimum input delay of 0 counted
 from the mean clock arrival, with the capture flops 15 to 18 ps later on the
@@ -120,14 +121,14 @@ have held 6,908 hold buffers with the 1,820, and about 5,100 with the 12.
 
 Classified as before, the first clean run's hold buffers were:
 
-==============  ========  ========  ==========  ==========  ========  ============  =====
-level           scan SI   register  from input  macro pin   from      other         total
+==============  ========  ========  ==========  ==========  =========  ============  =====
+level           scan SI   register  from input  macro pin   from       other         total
                           to reg.   port                    partition
-==============  ========  ========  ==========  ==========  ========  ============  =====
-``laredo_gcb``  1,231     246       1,107       .           283       141           3,008
-``gcb_tile``    87        0         728         106         .         0             921
-``gcb_finder``  31        0         108         77          .         0             216
-==============  ========  ========  ==========  ==========  ========  ============  =====
+==============  ========  ========  ==========  ==========  =========  ============  =====
+``laredo_gcb``  1,231     246       1,107       .           283        141           3,008
+``gcb_tile``    87        0         728         106         .          0             921
+``gcb_finder``  31        0         108         77          .          0             216
+==============  ========  ========  ==========  ==========  =========  ============  =====
 
 The tile's remaining input-port buffers are mostly on the feature and list
 ports (344 and 180), whose port registers now sit on late leaves of the
@@ -137,3 +138,70 @@ buffers. The tree and route stages' repair also keeps slack in hand there
 (35 ps at a path that needed about 13 ps of buffering for its 10 ps margin);
 those stages were left as they were, as the partitions' layouts were then
 already in sign-off.
+
+Second clean run
+----------------
+
+A ``make signoff`` from a fresh clone of commit 0ca82b2 rebuilt the
+partitions byte for byte as the first clean run had, and the top's ECO added
+12 hold buffers: 921 in each tile, 216 in the finder and 1,200 at the top,
+5,100 over the chip. The finder's sign-off passed (28 checks, setup +41.2 ps,
+hold +9.3 ps). The tile's failed on one item::
+
+    FAIL  electrical   18 of 19 items passed, 2225 s
+            fail port_buffers: 37 ports meet logic with no buffer or pad between: bank_addr[0], bank_addr[1], bank_addr[2], bank_addr[3], bank_addr[4] and 32 more
+
+The tree stage put a port buffer only after inputs that met gates, and the
+inputs that go straight to a register had met a hold buffer first. With the
+hold budgets the 37 ports of the drain, bank-read, weight, edge-credit and
+four response-data bits, whose budgets are largest, needed none, and the
+route stage's setup repair had also removed 24 of the tile's 35 port
+buffers. Every input now takes a port buffer in the tree stage, kept out of
+repair (commit 1a988dc), and the run was stopped as its top's sign-off
+began; its top's layout was not signed off.
+
+Third clean run
+---------------
+
+A ``make signoff`` from a fresh clone of commit 1a988dc (signoff-16, the
+sign-off command at 7 and 14 jobs) built every level with a port buffer after
+each input: 615 hold buffers in each tile, 200 in the finder and 1,245 at the
+top, 3,905 over the chip. The top's global route ended with no gcell edge
+over capacity after repair, and its ECO added 199 cells. Both partitions
+passed their sign-off::
+
+    SIGNOFF PASS gcb_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS gcb_finder: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with setup +54.5 and +56.9 ps and hold +6.5 and +8.2 ps. The top's run passed
+every check it had finished, timing, power, IR drop, clocks and constraints
+among them, but failed LVS::
+
+    FAIL  lvs          1 of 3 items passed, 990 s
+            fail gds/cells: 1 cells differ between the GDS and the database: gcb_finder is not drawn as in its library
+
+The tile's and the finder's GDS each held a via cell named
+``VIA_VIA56_3_2_66_58``, with M6 shapes of 0.104 x 0.244 and 0.104 x 0.216 um, and the
+top's merge read both into one cell, so that both partitions' copies drew the
+union. Release 1.0's partitions had no such pair. The GDS writer now names
+via cells after their design (commit 7266cd3). Streamed again with that
+change, every cell under each partition in the top's GDS held its own GDS's
+geometry, and the run was stopped in the top's DRC.
+
+Fourth clean run
+----------------
+
+A ``make signoff`` from a fresh clone of commit 7266cd3 (signoff-17, the
+sign-off command at 7 and 14 jobs) rebuilt every level's DEF byte for byte as
+the third run had; only the GDS's via cell names differ. Both partitions
+passed with the third run's figures::
+
+    SIGNOFF PASS gcb_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS gcb_finder: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The top passed as well, with every check of the release 1.0 run::
+
+    SIGNOFF PASS laredo_gcb: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+and every own check passed but ``arrival``, which fails as before. That run
+signs release 1.1 off (runs/make_signoff_1_1.rst).

@@ -84,3 +84,15 @@ signoff-15,2026-12-26,e59cacb,laredo_gcb,signoff,28.5,0.0,9.9,18,0,3913.7,24965,
 release-1,2026-12-26,3aad4b9,gcb_tile,signoff,45.9,0.0,13.2,,0,3137.8,21471,signoff run --release on the build of signoff-15 (no stage input changed): SIGNOFF PASS (29 checks); mutants 30 of 30 and 17 of 20; bench 11.0 s (runs/release_1_0.rst)
 release-1,2026-12-26,3aad4b9,gcb_finder,signoff,41.2,0.0,17.4,,0,3511.1,21424,signoff run --release on the build of signoff-15: SIGNOFF PASS (29 checks); mutants 29 of 30 and 19 of 20; bench 12.9 s
 release-1,2026-12-26,c6817a0,laredo_gcb,signoff,28.5,0.0,9.9,18,0,3913.7,24965,signoff run --release on the build of signoff-15: SIGNOFF PASS (30 checks); mutants 30 of 30 and 19 of 20; bench 10.8 s; power 386.1 mW; drop 1.71%
+compact-1,2026-12-26,70e710f,gcb_tile,8_finish,42.1,0.0,9.9,2,,,19859,CONFIG=1.1 first budgets; router figures; 651 hold buffers (runs/compact_outline.rst)
+compact-1,2026-12-26,70e710f,gcb_finder,8_finish,37.3,0.0,10.0,,,,21059,CONFIG=1.1 first budgets; router figures; 198 hold buffers
+compact-1,2026-12-26,dd902b4,laredo_gcb,8_finish,25.2,0.0,15.2,0,0,,24019,CONFIG=1.1 on the first budgets' partitions; router figures; 2743 hold buffers of which the ECO added 1480
+clean-a,2026-12-26,f91c696,laredo_gcb,7_eco,24.9,0.0,2.6,1,,,24496,folded candidate from a fresh clone; stopped after the ECO added 1820 hold buffers for 5 ends under 5 ps; tile 921 and finder 216 hold buffers
+clean-b,2026-12-26,0ca82b2,gcb_tile,signoff,62.1,0.0,9.5,,0,3038.6,20219,folded candidate from a fresh clone; SIGNOFF FAIL on port_buffers (37 ports meet a register directly); stopped
+clean-b,2026-12-26,0ca82b2,gcb_finder,signoff,41.2,0.0,9.3,,0,3486.0,21077,folded candidate from a fresh clone; SIGNOFF PASS (28 checks)
+signoff-16,2026-12-26,1a988dc,gcb_tile,signoff,54.5,0.0,6.5,,0,3042.4,20311,folded candidate from a fresh clone; SIGNOFF PASS (28 checks); 615 hold buffers; power 84.8 mW; drop 0.58%
+signoff-16,2026-12-26,1a988dc,gcb_finder,signoff,56.9,0.0,8.2,,0,3485.1,21099,folded candidate from a fresh clone; SIGNOFF PASS (28 checks); 200 hold buffers; power 30.5 mW
+signoff-16,2026-12-26,1a988dc,laredo_gcb,signoff,22.7,0.0,,0,,,22863,folded candidate; LVS FAIL (gds/cells: the partitions' VIA_VIA56_3_2_66_58 differed and the merge drew their union); stopped in DRC; 1245 hold buffers; chip 3905
+signoff-17,2026-12-26,7266cd3,gcb_tile,signoff,54.5,0.0,6.5,,0,3042.4,20311,folded candidate from a fresh clone; DEF byte for byte that of signoff-16; SIGNOFF PASS (28 checks)
+signoff-17,2026-12-26,7266cd3,gcb_finder,signoff,56.9,0.0,8.2,,0,3485.1,21099,folded candidate from a fresh clone; DEF byte for byte that of signoff-16; SIGNOFF PASS (28 checks)
+signoff-17,2026-12-26,7266cd3,laredo_gcb,signoff,22.7,0.0,7.9,0,0,,22863,clean make signoff of release 1.1; SIGNOFF PASS (29 checks); power 384.6 mW; drop 1.58%; chip hold buffers 3905; own checks pass but arrival
