@@ -13,11 +13,6 @@ views, which carry their real inside delays. This page derives the budget
 from the constraints and sets the finished top's paths beside it, so that it
 shows which side holds each share.
 
-The budgets and figures on this page are those of release 1.1, the compact
-outline (``make CONFIG=1.1``), on its layout of commit 1a988dc. The default
-build is still release 1.0, whose budgets gave every port a minimum outside
-delay of 0 and every group 65% outside; its page is that of commit ce9527c.
-
 Budget
 ------
 
@@ -414,7 +409,8 @@ is 47.6 ps, at ``u_tile0/bank_addr[0]`` (257.1 ps against 304.7 ps).
 Source of the figures
 ---------------------
 
-The figures come from the clean sign-off run signoff-16 at commit 1a988dc.
+The figures come from the clean sign-off run signoff-16 at commit 1a988dc,
+whose layouts signoff-17 at commit 7266cd3 rebuilt with the same DEF files.
 The top's figures come from the top's finished layout of that run, timed on
 the partitions' Liberty views of the same run and on signoff-16's own
 extraction of the top (``SS.spef`` at SS and ``FF.spef`` at FF, which hold

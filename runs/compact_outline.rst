@@ -6,9 +6,8 @@ with 12,417 hold buffers over the chip (2,003 in each tile, 563 in the
 finder, 3,842 at the top). These runs derived a smaller outline, gave the
 partition ports hold budgets and moved the top's hold repair off the global
 routes. They ran in a configuration of their own (``CONFIG=1.1``, from
-commit ebaca3d), and the clean runs below on a candidate that folded that
-configuration into the default build (commits f91c696 to 7266cd3, recorded
-on this line of history without their tree).
+commit ebaca3d), and the clean runs below on the build into which commit
+f91c696 folded that configuration.
 
 Where the hold buffers were
 ---------------------------
@@ -200,14 +199,9 @@ passed with the third run's figures::
     SIGNOFF PASS gcb_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS gcb_finder: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The top's run passed 26 checks, LVS among them, and was still in its DRC,
-levels and goals checks when this record was written, so release 1.1 is not
-signed off::
+The top passed as well, with every check of the release 1.0 run::
 
-    PASS  slack        54 of 54 items passed, 538 s
-    PASS  ir           2 of 2 items passed, 1321 s
-    PASS  lvs          7 of 7 items passed, 1531 s
+    SIGNOFF PASS laredo_gcb: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-Its own checks beside the partitions' runs (floorplan, scan shift and memory
-test on the assembled netlist, four-state check) had passed and ``arrival``
-had failed as before.
+and every own check passed but ``arrival``, which fails as before. That run
+signs release 1.1 off (runs/make_signoff_1_1.rst).
