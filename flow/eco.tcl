@@ -136,14 +136,6 @@ if {[info exists eco_swap_margin]} {
 if {[dict get $before slew_violations] || $swap_target ne ""} {
   set hold_before [sta::endpoint_violation_count min]
   with_held_ports_free $parasitics {
-    # pins that case analysis holds in some mode, whose nets sign-off still holds to the slew limit
-    if {[info exists swap_free_pins]} {
-      foreach mode $::modes {
-        set_mode $mode
-        catch {unset_case_analysis [get_pins $swap_free_pins]}
-      }
-      set_mode [lindex $::modes 0]
-    }
     foreach name [slew_drivers $swap_target] {
       set inst [$block findInst $name]
       if {$inst eq "NULL" || [$inst isDoNotTouch]} {

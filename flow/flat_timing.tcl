@@ -106,6 +106,38 @@ if {[info exists ::env(FLAT_STEP)] && $::env(FLAT_STEP) eq "compare"} {
     }
   }
 
+  # the memory-test enable at every level: flat from the top's registers and from the partitions' (worst of their
+  # instances), the top on the partitions' views and each partition alone
+  lappend lines "memory-test enable, worst slack in ps of the paths from its registers"
+  set header [list check mode flat_from_top {*}[lmap block $partitions { string cat flat_ $block }] top_on_views \
+    {*}$partitions]
+  set layout "%-9s %-6s %13s %13s %13s %13s %9s %11s"
+  lappend lines [format $layout {*}$header]
+  foreach {corner check} $columns {
+    foreach mode {func mbist} {
+      set key ${mode}_${corner}_${check}_enable_wns_ps
+      set row [list "$check [dict get {slow SS fast FF} $corner]" $mode [figure $flat ${key}_top]]
+      foreach block $partitions {
+        set values [dict values [dict filter $flat script {name value} {
+          expr {[string match ${key}_* $name] && [figure $flat instance:[string range $name [string length ${key}_] end]] eq $block}
+        }]]
+        lappend row [expr {[llength $values] ? [tcl::mathfunc::min {*}$values] : "-"}]
+      }
+      lappend row [figure $views $key]
+      foreach block $partitions {
+        lappend row [figure [dict get $alone $block] $key]
+      }
+      lappend lines [format $layout {*}$row]
+      foreach value [lrange $row 2 end] {
+        if {$value eq "-"} {
+          lappend missing "enable ${mode}_$corner $check"
+        } elseif {$value < 0} {
+          lappend negative "enable ${mode}_$corner $check $value ps"
+        }
+      }
+    }
+  }
+
   set parasitics [figure $flat top_parasitics]
   if {[llength $missing]} {
     set verdict "FLAT TIMING FAIL: no figures for [join [lsort -unique $missing] {, }], see the sessions' logs"
@@ -277,8 +309,8 @@ rename all_registers {}
 rename all_registers_flat all_registers
 
 # A constant does not pass a flip-flop, so the top's constraints reach no register inside a partition. Each
-# partition's own case analysis on its pins is therefore applied under every instance, and its derates of the
-# macros, whose Liberty is typical only, once.
+# partition's own case analysis on its pins and multicycle paths from its cells are therefore applied under every
+# instance, and its derates of the macros, whose Liberty is typical only, once.
 proc partition_settings {file instances} {
   set channel [open $file]
   set lines [split [read $channel] "\n"]
@@ -294,6 +326,17 @@ proc partition_settings {file instances} {
         }
         set_case_analysis $value $pins
       }
+    } elseif {[regexp {^set_multicycle_path (\d+) (-setup|-hold) -from \[get_cells \{?([^\}\]]+)\}?\]$} $line -> cycles side \
+        pattern]} {
+      foreach instance $instances {
+        set cells [get_cells -quiet $instance/$pattern]
+        if {![llength $cells]} {
+          error "flat timing: $file sets a multicycle path from $pattern, and $instance has no such cell"
+        }
+        set_multicycle_path $cycles $side -from $cells
+      }
+    } elseif {[regexp {^set_(multicycle_path|false_path|max_delay|min_delay|disable_timing) } $line]} {
+      error "flat timing: $file has an exception that this script does not apply under the partitions: $line"
     } elseif {[regexp {^set_timing_derate .*\[get_lib_cells } $line]} {
       eval $line
     }
@@ -329,11 +372,42 @@ foreach pin [all_registers -data_pins] {
   set divider [string first / $name]
   dict lappend regions [expr {[string first / $name $divider+1] > 0 ? [string range $name 0 $divider-1] : "top"}] $pin
 }
+# registers of the memory-test enable, as each level's settings name them
+proc enable_registers {level} {
+  set channel [open flow/settings/$level.tcl]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line {^set enable_registers \{(\S+)\}$} $text -> pattern]} {
+    error "flat timing: flow/settings/$level.tcl names no registers of the memory-test enable"
+  }
+  return $pattern
+}
+set enable_sources [dict create top [get_cells [enable_registers $top]]]
+dict for {block names} $instances {
+  set pattern [enable_registers $block]
+  foreach instance $names {
+    dict set enable_sources $instance [get_cells $instance/$pattern]
+  }
+}
+
 set failed {}
 foreach mode $modes {
   set_mode $mode
   set scene ${mode}_$corner
   foreach {side check} $checks {
+    # paths of the memory-test enable, from the top's registers into the partitions and from each partition's own
+    set text ""
+    dict for {source cells} $enable_sources {
+      set paths [find_timing_paths -path_delay $side -scenes $scene -from $cells -group_path_count 1 -sort_by_slack]
+      if {[llength $paths]} {
+        puts $summary [format "%s_%s_enable_wns_ps_%s %.1f" $scene $check $source [get_property [lindex $paths 0] slack]]
+        append text [capture report_checks -path_delay $side -scenes $scene -from $cells -format full_clock_expanded]
+      }
+    }
+    set channel [open $flat_dir/${stage}_${scene}_${check}_enable.txt w]
+    puts -nonewline $channel $text
+    close $channel
+
     set worst [worst_slack -$side -scene $scene]
     puts $summary [format "%s_%s_wns_ps %.1f" $scene $check $worst]
     puts $summary [format "%s_%s_tns_ps %.1f" $scene $check [total_negative_slack -$side -scene $scene]]

@@ -117,15 +117,6 @@ proc sync_first {inst} {
   return 0
 }
 
-proc end_excluded {inst} {
-  foreach pattern $::scan_held_flops {
-    if {[string match $pattern [$inst getName]]} {
-      return 1
-    }
-  }
-  sync_first $inst
-}
-
 # chains by location: the group is cut into strips of equal count from west to east, and each
 # chain runs north up the west half of its strip and back south down the east half, so that
 # both of its ends lie near the south edge, where the scan pins are
@@ -155,7 +146,7 @@ dict for {group members} $groups {
     # No chain ends on a synchronizer's first stage, nor on a flop whose output the constraints
     # hold constant, which would leave the chain's scan_out without a timing arc in the views.
     # The last flop that is neither takes the end.
-    for {set i [expr {[llength $chain] - 1}]} {$i >= 0 && [end_excluded [lindex $chain $i]]} {incr i -1} {}
+    for {set i [expr {[llength $chain] - 1}]} {$i >= 0 && [sync_first [lindex $chain $i]]} {incr i -1} {}
     if {$i < 0} {
       error "scan: no flop of a $group chain may end it"
     }

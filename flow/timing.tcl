@@ -72,6 +72,15 @@ proc report_stage {stage parasitics} {
         puts $summary [format "%s_%s_tns_ps %.1f" $scene $check [total_negative_slack -$side -scene $scene]]
         report_checks -path_delay $side -scenes $scene -group_path_count 10 -fields {slew capacitance fanout} \
           -format full_clock_expanded > $::report_dir/${stage}_${scene}_$check.txt
+
+        # paths of the memory-test enable, which switches in operation
+        set paths [find_timing_paths -path_delay $side -scenes $scene -from [get_cells $::enable_registers] \
+          -group_path_count 1 -sort_by_slack]
+        if {[llength $paths]} {
+          puts $summary [format "%s_%s_enable_wns_ps %.1f" $scene $check [get_property [lindex $paths 0] slack]]
+          report_checks -path_delay $side -scenes $scene -from [get_cells $::enable_registers] -group_path_count 5 \
+            -format full_clock_expanded > $::report_dir/${stage}_${scene}_${check}_enable.txt
+        }
       }
     }
 

@@ -97,7 +97,7 @@ reason = "four-phase request from reg_clk, two flip-flops into clk"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regport.core_ack*"]
-gated_by = ["u_port_reset_sync.second*"]
+gated_by = ["u_register_reset_sync.second*"]
 reason = "four-phase acknowledge from clk, two flip-flops into reg_clk, cleared by the synchronized register port reset"
 
 [[crossing]]

@@ -1,8 +1,3 @@
-create_clock -name clk -period 959.6 [get_ports clk]
-
-# shift enable held low
-set_case_analysis 0 [get_ports scan_en]
-# mbist_en held high at its port register, whose only output QN is its inverse
-set_case_analysis 0 [get_pins {mbist_en_q$*/QN}]
-
-source [file dirname [info script]]/interface.sdc
+# The memory test runs in functional operation at the core clock, and its enable is timed as it switches, so the
+# mode's constraints are the functional ones.
+source [file dirname [info script]]/func.sdc

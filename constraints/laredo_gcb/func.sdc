@@ -7,9 +7,6 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_clk]
 # shift enable held low
 set_case_analysis 0 [get_ports scan_en]
-# a constant does not pass a flip-flop, so mbist_en is held at the registers that drive it into the partitions, whose
-# only output QN is its inverse
-set_case_analysis 1 [get_pins {part_mbist_en[*]$*/QN}]
 
 source [file dirname [info script]]/common.sdc
 source [file dirname [info script]]/interface.sdc

@@ -1,5 +1,7 @@
 set netlist $build_dir/1_synth.v
 set modes {func mbist}
+# registers of the memory-test enable, whose paths each stage reports
+set enable_registers {mbist_en_q$*}
 set sdc_pattern constraints/%s/%s.sdc
 
 set macro_lefs [list $platform/lef/fakeram7_256x32.lef $platform/lef/fakeram7_64x28.lef]
@@ -60,8 +62,6 @@ set macro_pdn_connects {{M4 M5} {M5 M6}}
 set scan_chains 12
 set scan_max_length 420
 set scan_own_clocks {}
-# held by case analysis in func and mbist
-set scan_held_flops {mbist_en_q*}
 set async_inputs {}
 
 # placement

@@ -1,5 +1,7 @@
 set netlist $build_dir/1_synth.v
 set modes {func mbist}
+# registers of the memory-test enable, whose paths each stage reports
+set enable_registers {mbist_en_q$*}
 set sdc_pattern constraints/%s/%s.sdc
 
 set macro_lefs [list $platform/lef/fakeregfile_128x64.lef]
@@ -81,8 +83,6 @@ set macro_pdn_connects {{M4 M5} {M5 M6}}
 set scan_chains 10
 set scan_max_length 420
 set scan_own_clocks {}
-# held by case analysis in func and mbist
-set scan_held_flops {mbist_en_q*}
 set async_inputs {}
 
 # placement
@@ -109,14 +109,10 @@ set hold_margin 10
 # Sign-off's extraction put one net of the tile 17% above the slew the router's extraction gave
 # (336 ps against a limit of 320), so repair aims 20% below the limit.
 set slew_margin 20
-# Sign-off read 36 pins of the tile at up to 343 ps where the router's extraction gave none over
-# 320, so the ECO stage swaps the drivers of nets within this share of the kit's limit to SLVT.
+# As sign-off's extraction reads slew up to 17% above the router's, the ECO stage swaps the drivers
+# of nets within this share of the kit's limit to SLVT.
 set slew_limit 320
 set eco_swap_margin 20
-# The memory-test enable register is held by case analysis in func and mbist, so the router's timer
-# gives its fanout no slew, where sign-off read 36 pins of it at up to 343 ps. Its case is lifted
-# while the ECO stage picks the drivers to swap.
-set swap_free_pins {mbist_en_q$*/QN}
 # The ports' hold budgets take the short paths from the input ports, which read about 10 ps worse
 # once extracted, and the repair on global routes aims at the flow's margin.
 set routed_hold_margin 10

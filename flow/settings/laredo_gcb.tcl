@@ -1,5 +1,7 @@
 set netlist $build_dir/1_synth.v
 set modes {func mbist shift}
+# registers of the memory-test enable, whose paths each stage reports
+set enable_registers {part_mbist_en[*]$*}
 set sdc_pattern constraints/%s/%s.sdc
 
 # partitions as hardened blocks, from their own runs
@@ -89,8 +91,6 @@ set layer_rc {
 set scan_chains 12
 set scan_max_length 420
 set scan_own_clocks {reg_clk}
-# held by case analysis in func and mbist
-set scan_held_flops {part_mbist_en*}
 set async_inputs {rst_n reg_rst_n}
 
 # placement
