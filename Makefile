@@ -11,6 +11,9 @@ BUILD := build
 
 all: $(addprefix synth-,$(LEVELS))
 
+# the multicycle path of the memory-test enable, checked by simulation
+include mk/mbist_mcp.mk
+
 # hand-off files and their checks
 include mk/testmap.mk
 
@@ -108,22 +111,33 @@ bench:
 	done < $(BUILD)/laredo_gcb/bench/runs.txt; \
 	[ $$failed -eq 0 ]
 
-# The arrival window that the event interval must hold at. The run stays out of design.json while it fails,
-# because the sign-off command's mutants check needs every run to pass with no mutant on.
+# The arrival window that the event interval must hold at, each seed giving other random hits and weights. The
+# run stays out of design.json while it fails, because the sign-off command's mutants check needs every run to
+# pass with no mutant on. arrival-held runs the largest window that held on every seed, and arrival-sweep writes
+# the runs that found it.
 ARRIVAL_WINDOW ?= 550
+ARRIVAL_HELD := 340
+ARRIVAL_SEEDS ?= 1000
+ARRIVAL_JOBS ?= 4
+ARRIVAL_BENCH := $(BUILD)/laredo_gcb/arrival/obj/bench
 
-arrival:
+arrival-bench:
 	@mkdir -p $(BUILD)/laredo_gcb/arrival
 	$(call sim_compile,$(bench_top),$(BUILD)/laredo_gcb/arrival/obj,bench,4) \
 	  $(call rtl_of,laredo_gcb) $(models) $(bench_files) > $(BUILD)/laredo_gcb/arrival/build.log 2>&1 \
 	  || { tail -20 $(BUILD)/laredo_gcb/arrival/build.log; exit 1; }
-	@timeout 600 $(BUILD)/laredo_gcb/arrival/obj/bench +test=arrival +window=$(ARRIVAL_WINDOW) +period_ns=$(first_period) \
-	  > $(BUILD)/laredo_gcb/arrival/run.log 2>&1; \
-	grep '^FIGURE' $(BUILD)/laredo_gcb/arrival/run.log; \
-	grep '^BENCH' $(BUILD)/laredo_gcb/arrival/run.log | tail -1 | grep -q '^BENCH PASS' \
-	  && ! grep -q 'BENCH FAIL' $(BUILD)/laredo_gcb/arrival/run.log \
-	  && echo "pass arrival, window $(ARRIVAL_WINDOW)" || { echo "FAIL arrival, window $(ARRIVAL_WINDOW)"; exit 1; }
-.PHONY: arrival
+
+arrival arrival-held: arrival-bench
+	@window=$(if $(filter arrival-held,$@),$(ARRIVAL_HELD),$(ARRIVAL_WINDOW)); \
+	python3 scripts/arrival_sweep.py $(ARRIVAL_BENCH) --windows $$window:$$window:1 --seeds $(ARRIVAL_SEEDS) \
+	  --jobs $(ARRIVAL_JOBS) --period $(first_period) \
+	  && echo "pass $@, window $$window, seeds 1 to $(ARRIVAL_SEEDS)" \
+	  || { echo "FAIL $@, window $$window, seeds 1 to $(ARRIVAL_SEEDS)"; exit 1; }
+
+arrival-sweep: arrival-bench
+	python3 scripts/arrival_sweep.py $(ARRIVAL_BENCH) --windows 300:550:10 --seeds $(ARRIVAL_SEEDS) \
+	  --jobs $(ARRIVAL_JOBS) --period $(first_period) --csv runs/arrival_seeds.csv
+.PHONY: arrival-bench arrival arrival-held arrival-sweep
 
 # the same runs in four states, so that an unknown control output or result fails the run
 bench-4state:
@@ -287,6 +301,20 @@ check-targets-selftest:
 	[ $$failed -eq 0 ] && echo "check-targets-selftest: 3 cases behave as expected"
 .PHONY: check-targets check-targets-selftest
 
+# the instances and ports that the top's sign-off configuration names in its crossings, against its netlist, and
+# a copy whose acknowledge crossing is gated by an instance that does not exist, which must fail
+check-names:
+	python3 scripts/check_names.py signoff/laredo_gcb.toml $(BUILD)/laredo_gcb/1_synth.v --top laredo_gcb
+
+check-names-selftest:
+	@mkdir -p $(BUILD)/check-names
+	@sed 's/u_register_reset_sync\.second/u_missing_reset_sync.second/' signoff/laredo_gcb.toml > $(BUILD)/check-names/bad.toml
+	@! cmp -s signoff/laredo_gcb.toml $(BUILD)/check-names/bad.toml || { echo "check-names-selftest: no crossing was changed"; exit 1; }
+	@! python3 scripts/check_names.py $(BUILD)/check-names/bad.toml $(BUILD)/laredo_gcb/1_synth.v --top laredo_gcb \
+	  || { echo "check-names-selftest: the missing instance passed"; exit 1; }
+	@echo "check-names-selftest: the missing instance fails as expected"
+.PHONY: check-names check-names-selftest
+
 # flat timing of the chip, the top's netlist at FLAT_STAGE with the partitions' routed netlists and parasitics, one
 # corner a session; before the top is routed its own parasitics are estimated from its placement, and such a run
 # signs nothing off
@@ -319,7 +347,7 @@ SIGNOFF_TOP_JOBS ?= 8
 # each level's figures go to runs/signoff.csv
 SIGNOFF_FLAGS ?= --record
 # checks that need no report of the sign-off command run beside it, those that read its reports after it
-BESIDE_CHECKS := check-floorplan scan-sim mbist-sim xcheck arrival
+BESIDE_CHECKS := check-floorplan check-names mbist-mcp scan-sim mbist-sim xcheck arrival
 REPORT_CHECKS := check-targets flat-timing
 own_check = $(MAKE) --no-print-directory $1 VIEW_STAGE=8_finish CHECK_REPORTS=$(SIGNOFF_DIR) \
   FLAT_TOP_SPEF=$$([ -f $(BUILD)/laredo_gcb/8_finish.spef ] || echo $(SIGNOFF_DIR)/laredo_gcb/parasitics/SS.spef) \
@@ -357,7 +385,8 @@ signoff:
 # continuous integration: the tile through placement with the flow's own checks, and the early sign-off run of
 # every level, each into a folder of its own so that the runs may go side by side, the partitions on their placed
 # layout and the top, which CI does not place, on its netlist with the partitions' views
-CI_TARGETS ?= lint bench synth-gcb_tile equiv-gcb_tile counts ci-place-gcb_tile ci-early check-floorplan
+CI_TARGETS ?= lint bench synth-gcb_tile equiv-gcb_tile counts ci-place-gcb_tile ci-early check-floorplan check-names \
+  check-names-selftest mbist-mcp mbist-mcp-selftest arrival-held
 SIGNOFF = signoff
 EARLY_DIR := $(BUILD)/signoff-early
 early_input = $(if $(filter laredo_gcb,$1),$(BUILD)/$1/1_synth.v,$(BUILD)/$1/5_place.odb)
