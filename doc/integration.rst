@@ -222,8 +222,8 @@ reset          minimum length      effect
                                    flight are lost. The register port keeps working,
                                    and a request pending at the end is taken after it.
 ``reg_rst_n``  4 ``reg_clk``       ``reg_ack`` and ``reg_rdata`` are low from the third
-               cycles              ``reg_clk`` edge after it falls. The event stream
-                                   keeps running, and a request that the core had
+               cycles and 5        ``reg_clk`` edge after it falls. The event stream
+               ``clk`` cycles      keeps running, and a request that the core had
                                    taken completes without its acknowledge.
 =============  ==================  ===================================================
 
@@ -245,8 +245,8 @@ and before data taking.
    ``MBIST_FAIL_HI``, ``MBIST_SIG0`` to ``MBIST_SIG4`` and ``MBIST_CYCLES``.
    The fault-free signatures are 0x11762F11 for group 0 and 0x9983F49E for
    groups 1 to 4.
-4. The block then stands as after a core reset, with the weight table 0 until
-   the next ``COMMIT``.
+4. The block then stands as after a core reset, but the registers keep their
+   values and the weight table is 0 until the next ``COMMIT``.
 
 Scan uses ``test_mode`` high, which puts ``scan_clk`` on the root
 multiplexer of both clock trees and holds both resets off, and ``scan_en``

@@ -36,8 +36,8 @@ port           dir  bits  clock         meaning
 ``scan_out``   out  64    ``scan_clk``  chain outputs
 =============  ===  ====  ============  ==========================================
 
-Every input goes to a register before any logic, and every output comes from
-a register.
+Every input but ``res_ready`` goes to a register before any logic, and every
+output comes from a register.
 
 Streams
 ~~~~~~~
@@ -126,9 +126,12 @@ Status
 ~~~~~~
 
 ``MBIST_BUSY`` is 1 from a start until the test's end. ``MBIST_DONE`` is set
-at the end and cleared by the next start. ``MBIST_PASS`` and ``MBIST_FAIL``
-(lowest failing macro index, 63 when none) are valid while ``MBIST_DONE`` is
-1. The group map and the signature are in the specification (Memory test).
+at the end and cleared by the next start. ``MBIST_PASS``, ``MBIST_FAIL``
+(lowest failing macro index, 63 when none), ``MBIST_FAIL_LO``,
+``MBIST_FAIL_HI``, ``MBIST_CYCLES`` and ``MBIST_SIG0`` to ``MBIST_SIG4`` are
+valid while ``MBIST_DONE`` is 1, and a group not in the test reads 0 in its
+signature and fail flags. The group map and the signature are in the
+specification (Memory test).
 
 Where requests meet
 -------------------
@@ -138,8 +141,14 @@ case                                       outcome
 =========================================  =============================================
 ``WEIGHTj`` written while ``COMMIT`` is 1  the order is free: the table being taken
                                            holds the old or the new value of each weight
-``COMMIT`` and ``MBIST_START`` in one      both are taken. The commit is taken at the
-write                                      event boundary. The test follows once idle
+``COMMIT`` and ``MBIST_START`` in one      both are taken, the commit before the test,
+write                                      so the table is 0 after it until the next
+                                           commit
+``COMMIT`` written while ``MBIST_BUSY``    the table after the test is the new one or 0.
+is 1                                       Write ``COMMIT`` again once ``MBIST_DONE``
+                                           is 1
+``MBIST_GROUPS`` written while             the test runs the groups set when
+``MBIST_BUSY`` is 1                        ``MBIST_START`` was written
 ``MBIST_START`` while a test runs          ignored
 ``PERF_CLEAR`` in the cycle of an edge     cleared: that edge is not counted
 ``EVENT_COUNT`` read in the cycle of a     the read returns the old value

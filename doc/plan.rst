@@ -150,9 +150,10 @@ Throughput
 ----------
 
 The block sustains one event per 624 cycles when ``res_ready`` is held high
-and hits are offered every cycle (608 cycles in the workload run). A feature
-half is busy from the first hit of its event until every tile has gathered
-it: the arrival time, 642 cycles from the last hit to the last list (48 until
+and hits are offered every cycle, for hits placed as in the workload run (608
+cycles there). Data whose neighbors crowd one tile or one bank takes longer,
+with backpressure. A feature half is busy from the first hit of its event
+until every tile has gathered it: the arrival time, 642 cycles from the last hit to the last list (48 until
 the first list reaches a tile, as the first round waits for the walk of its
 candidates, and 594 of rounds), the gather tail of the slowest tile after its
 last list, and 14 cycles from its last bank read until the distributor takes
@@ -211,8 +212,9 @@ performance registers.
 ``gather_latency_cycles``
   The largest ``PERF_LATENCY`` field, each read after an event of two hits
   (one edge per node and no contention). A tile measures an edge sent while
-  it has no other edge outstanding: the count of clock edges from the
-  loading of its edge register to the loading of its response register.
+  it has no other edge outstanding, as the count of clock edges from the
+  loading of its edge register to the loading of its response register, and
+  drops the measurement if it sends another edge before the response arrives.
   Nominal 6, limit 11.
 
 ``mbist_cycles``
@@ -527,7 +529,8 @@ reset          minimum length    clears
                                  events in flight, weights (to 0), control,
                                  status, counters, group mask (to 0x1F)
 ``reg_rst_n``  4 ``reg_clk``     the register port's ``reg_clk`` registers:
-               cycles            ``reg_ack`` and ``reg_rdata`` low
+               cycles and 5      ``reg_ack`` and ``reg_rdata`` low
+               ``clk`` cycles
 =============  ================  ==========================================
 
 A core reset takes effect 4 cycles after ``rst_n`` falls. From then until 4
