@@ -156,16 +156,19 @@ Flat timing
 ``make flat-timing`` times the block flat across both levels, with the routed
 netlists and extracted parasitics of ``gcb_tile`` and ``gcb_finder`` under
 every instance in place of their views. The top's constraints of each mode
-apply, with each partition's own case analysis on its port registers and its
-10% derate on the SRAMs, and port budgets count from the mean clock arrival at
-the top's own registers, as in the top's timing on the views. Setup is timed
-at SS and hold at SS and FF, one corner a session. The run fails on negative
-slack, on a missing file, on a partition instance that is not linked to its
-netlist, and on a loaded driver without parasitics. Where the flow's
-extraction of the top is missing, ``make signoff`` gives it the sign-off
-command's extraction instead (``FLAT_TOP_SPEF``). Before the top is routed,
-its parasitics are estimated from its placement, and such a run ends with an
-error even where every slack is met.
+apply, with each partition's own multicycle paths from the register of
+``mbist_en`` and its 10% derate on the SRAMs, and port budgets count from the
+mean clock arrival at the top's own registers, as in the top's timing on the
+views. Setup is timed at SS and hold at SS and FF, one corner a session. The
+run fails on negative slack, on a missing file, on a partition instance that
+is not linked to its netlist, and on a loaded driver without parasitics. It
+also lists the worst slack of the paths from the registers of ``mbist_en``
+(``part_mbist_en`` into the partitions, and ``mbist_en_q`` in each), flat
+and at every level alone, and fails where any of them times none. Where
+the flow's extraction of the top is missing, ``make signoff`` gives it the
+sign-off command's extraction instead (``FLAT_TOP_SPEF``). Before the top is
+routed, its parasitics are estimated from its placement, and such a run ends
+with an error even where every slack is met.
 
 On the layout of route-8 (commit 90db6ea) with the flow's own extraction the
 run passes. Worst slack in ps:
@@ -326,12 +329,15 @@ Known limits
 ------------
 
 Hit arrival window
-  The block holds one event per 624 cycles only while each event's hits
-  arrive within 511 cycles of its first hit, against the 550 cycles of the
-  specification. With hits spread over 550 cycles ``hit_ready`` holds off an
-  offered hit in 123 cycles of eight events (the bench's ``arrival`` run on
-  the RTL of commit 3256bc4 with the bench of commit af46706). No hit is
-  lost, and slower arrival is met with backpressure. The miss is pending.
+  The block holds one event per 624 cycles only while each event's hits arrive
+  within a window shorter than the 550 cycles of the specification. Over seeds
+  1 to 1000 of the bench's ``arrival`` run, each with its own weights, hits
+  and features, the largest window that held on every seed is 340 cycles
+  (``make arrival-held``). At 350 cycles one seed (631) holds off a hit in 10
+  cycles, and with hits spread over 550 cycles ``hit_ready`` holds off an
+  offered hit on 1000 of the 1000 seeds, in up to 576 cycles of eight events
+  (``make arrival``, runs/arrival_seeds.csv). No hit is lost, and slower
+  arrival is met with backpressure. The miss is pending.
 
 SRAM views
   The kit's SRAMs have typical Liberty only. Every figure that passes through

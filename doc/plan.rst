@@ -153,19 +153,23 @@ The block sustains one event per 624 cycles when ``res_ready`` is held high
 and hits are offered every cycle, for hits placed as in the workload run (608
 cycles there). Data whose neighbors crowd one tile or one bank takes longer,
 with backpressure. A feature half is busy from the first hit of its event
-until every tile has gathered it: the arrival time, 642 cycles from the last hit to the last list (48 until
-the first list reaches a tile, as the first round waits for the walk of its
-candidates, and 594 of rounds), the gather tail of the slowest tile after its
-last list, and 14 cycles from its last bank read until the distributor takes
-the next hit. With hits over 550 cycles that leaves about 36 cycles for the
-tail, which ran 30 to 113 cycles in the ``arrival`` run. Two halves therefore
-hold the interval at 624 cycles without backpressure only while an event's
-hits arrive within about 511 cycles with the bench's default seed, and over
-550 cycles, the window that the architecture sets (Laredo-GCB architecture,
-Top-level ports), ``hit_ready`` holds off an offered hit in 123 cycles of
-eight events. That run fails and is a listed miss (runs/arrival_window.rst).
-Slower arrival or a stalled result stream is accepted with backpressure, which
-carries back to ``hit_ready``.
+until every tile has gathered it: the arrival time, 642 cycles from the last
+hit to the last list (48 until the first list reaches a tile, as the first
+round waits for the walk of its candidates, and 594 of rounds), the gather
+tail of the slowest tile after its last list, and 14 cycles from its last bank
+read until the distributor takes the next hit. With hits over 550 cycles that
+leaves about 36 cycles for the tail, which ran 30 to 113 cycles in the
+``arrival`` run with the bench's default seed. Two halves therefore hold the
+interval at 624 cycles without backpressure only while an event's hits arrive
+within a shorter window. Over seeds 1 to 1000 of the ``arrival`` run, each
+with its own weights, hits and features, the largest window that held on every
+seed is 340 cycles (windows of 300 to 550 cycles in steps of 10). Over 550
+cycles, the window that the architecture sets (Laredo-GCB architecture,
+Top-level ports), ``hit_ready`` holds off an offered hit on 1000 of the 1000
+seeds, in up to 576 cycles of eight events. That run fails and is a listed
+miss (runs/arrival_window.rst, runs/release_1_2.rst). Slower arrival or a
+stalled result stream is accepted with backpressure, which carries back to
+``hit_ready``.
 
 Event pipeline
 ~~~~~~~~~~~~~~
@@ -554,10 +558,20 @@ Modes
 =========  ====================  ==============================================
 mode       clocks                case analysis
 =========  ====================  ==============================================
-``func``   ``clk``, ``reg_clk``  ``test_mode`` 0, ``scan_en`` 0, ``mbist_en`` 0
-``mbist``  ``clk``, ``reg_clk``  ``test_mode`` 0, ``scan_en`` 0, ``mbist_en`` 1
+``func``   ``clk``, ``reg_clk``  ``test_mode`` 0, ``scan_en`` 0
+``mbist``  ``clk``, ``reg_clk``  as ``func``
 ``shift``  ``scan_clk``          ``test_mode`` 1, ``scan_en`` 1
 =========  ====================  ==============================================
+
+The memory test runs in functional operation, so ``mbist`` has the ``func``
+constraints, and ``mbist_en`` is timed as it switches. The path from
+``part_mbist_en`` at the top to ``mbist_en_q`` in each partition is a
+one-cycle path. The fanout of ``mbist_en_q`` is a multicycle path of two
+cycles for setup and one for hold, as ``mbist_en_q`` rises with the partition
+idle and one cycle ahead of ``mbist_start_q``, which the collar takes a cycle
+later, and falls while the partition is held in reset. ``make mbist-mcp``
+runs the memory test with the fanout seeing each change of ``mbist_en_q``
+one cycle late and checks that nothing else changes.
 
 Scan
 ----
@@ -579,10 +593,7 @@ bits      chains
 
 Flip-flops are swapped for scan flip-flops after the floorplan and stitched by
 location after the first global placement. No chain ends on the first stage of
-a synchronizer, nor on a flip-flop whose output a mode holds by case analysis
-(the port register of ``mbist_en`` in a partition, ``part_mbist_en`` at the
-top), which would leave the chain's ``scan_out`` without a timing arc in the
-partition's view. Each partition declares ``scan_en``, ``scan_in`` and
+a synchronizer. Each partition declares ``scan_en``, ``scan_in`` and
 ``scan_out`` in its RTL, with ``scan_out`` tied low until the chains are
 stitched.
 
