@@ -116,7 +116,7 @@ bench:
 # pass with no mutant on. arrival-held runs the largest window that held on every seed, and arrival-sweep writes
 # the runs that found it.
 ARRIVAL_WINDOW ?= 550
-ARRIVAL_HELD := 340
+ARRIVAL_HELD := 320
 ARRIVAL_SEEDS ?= 1000
 ARRIVAL_JOBS ?= 4
 ARRIVAL_BENCH := $(BUILD)/laredo_gcb/arrival/obj/bench
@@ -135,7 +135,7 @@ arrival arrival-held: arrival-bench
 	  || { echo "FAIL $@, window $$window, seeds 1 to $(ARRIVAL_SEEDS)"; exit 1; }
 
 arrival-sweep: arrival-bench
-	python3 scripts/arrival_sweep.py $(ARRIVAL_BENCH) --windows 300:550:10 --seeds $(ARRIVAL_SEEDS) \
+	python3 scripts/arrival_sweep.py $(ARRIVAL_BENCH) --windows 260:550:10 --seeds $(ARRIVAL_SEEDS) \
 	  --jobs $(ARRIVAL_JOBS) --period $(first_period) --csv runs/arrival_seeds.csv
 .PHONY: arrival-bench arrival arrival-held arrival-sweep
 

@@ -332,12 +332,13 @@ Hit arrival window
   The block holds one event per 624 cycles only while each event's hits arrive
   within a window shorter than the 550 cycles of the specification. Over seeds
   1 to 1000 of the bench's ``arrival`` run, each with its own weights, hits
-  and features, the largest window that held on every seed is 340 cycles
-  (``make arrival-held``). At 350 cycles one seed (631) holds off a hit in 10
-  cycles, and with hits spread over 550 cycles ``hit_ready`` holds off an
-  offered hit on 1000 of the 1000 seeds, in up to 576 cycles of eight events
-  (``make arrival``, runs/arrival_seeds.csv). No hit is lost, and slower
-  arrival is met with backpressure. The miss is pending.
+  and features, every window tried from 260 to 320 cycles held on every seed
+  (``make arrival-held`` runs 320). At 330 cycles one seed (631) holds off a
+  hit in 12 cycles, 340 holds again, and from 350 cycles up at least one seed
+  does. With hits spread over 550 cycles ``hit_ready`` holds off an offered
+  hit on 1000 of the 1000 seeds, in up to 576 cycles of eight events (``make
+  arrival``, runs/arrival_seeds.csv). No hit is lost, and slower arrival is
+  met with backpressure. The miss is pending.
 
 SRAM views
   The kit's SRAMs have typical Liberty only. Every figure that passes through

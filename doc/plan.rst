@@ -162,14 +162,15 @@ leaves about 36 cycles for the tail, which ran 30 to 113 cycles in the
 ``arrival`` run with the bench's default seed. Two halves therefore hold the
 interval at 624 cycles without backpressure only while an event's hits arrive
 within a shorter window. Over seeds 1 to 1000 of the ``arrival`` run, each
-with its own weights, hits and features, the largest window that held on every
-seed is 340 cycles (windows of 300 to 550 cycles in steps of 10). Over 550
-cycles, the window that the architecture sets (Laredo-GCB architecture,
-Top-level ports), ``hit_ready`` holds off an offered hit on 1000 of the 1000
-seeds, in up to 576 cycles of eight events. That run fails and is a listed
-miss (runs/arrival_window.rst, runs/release_1_2.rst). Slower arrival or a
-stalled result stream is accepted with backpressure, which carries back to
-``hit_ready``.
+with its own weights, hits and features, every window tried from 260 to 320
+cycles held on every seed (windows in steps of 10). At 330 cycles one seed
+holds off a hit, 340 holds again, and from 350 cycles up at least one seed
+does. Over 550 cycles, the window that the architecture sets (Laredo-GCB
+architecture, Top-level ports), ``hit_ready`` holds off an offered hit on 1000
+of the 1000 seeds, in up to 576 cycles of eight events. That run fails and is
+a listed miss (runs/arrival_window.rst, runs/release_1_2.rst). Slower arrival
+or a stalled result stream is accepted with backpressure, which carries back
+to ``hit_ready``.
 
 Event pipeline
 ~~~~~~~~~~~~~~
