@@ -170,25 +170,38 @@ sign-off command's extraction instead (``FLAT_TOP_SPEF``). Before the top is
 routed, its parasitics are estimated from its placement, and such a run ends
 with an error even where every slack is met.
 
-On the layout of route-8 (commit 90db6ea) with the flow's own extraction the
-run passes. Worst slack in ps:
+On release 1.2's layout (signoff-19, commit 3dfe66a) with the flow's own
+extraction the run passes. ``mbist`` has the ``func`` constraints and gives
+the ``func`` figures. Worst slack in ps:
 
 ================  ======  ========  ===========  =============  ============  ==========  ============
 check             flat    flat,     flat, at     flat, at       top on views  tile alone  finder alone
                           at top    the tiles    the finder
 ================  ======  ========  ===========  =============  ============  ==========  ============
-setup SS, func    17.6    17.6      37.2         36.6           16.6          27.3        36.6
-setup SS, mbist   17.6    17.6      37.2         36.6           15.9          27.3        36.6
-setup SS, shift   741.5   741.5     5,396.2      5,599.3        741.5
-hold SS, func     25.0    25.0      43.5         42.5           25.0          38.2        42.5
-hold SS, shift    25.0    25.0      43.5         42.5           25.0
-hold FF, func     9.5     9.5       18.3         18.3           11.2          9.4         18.3
-hold FF, shift    11.2    11.2      18.3         18.3           11.2
+setup SS, func    1.9     1.9       47.6         32.8           1.9           40.8        32.8
+setup SS, shift   774.3   774.3     5,358.5      5,634.4        774.3
+hold SS, func     22.4    22.4      29.0         25.5           22.4          12.5        25.5
+hold SS, shift    22.4    22.4      29.0         25.5           22.4
+hold FF, func     5.0     5.0       9.0          10.2           5.0           9.0         10.3
+hold FF, shift    5.0     5.0       9.0          10.2           5.0
 ================  ======  ========  ===========  =============  ============  ==========  ============
 
-``mbist`` gives the ``func`` figures for hold. The columns of the top on the
-views and of each level alone read the flow's own reports, under which the
-sign-off command reads +45.9 ps of setup and +13.2 ps of hold in the tile.
+The paths from the registers of ``mbist_en``, worst slack in ps in ``func``:
+
+================  ===========  =============  =============  ============  ==========  ============
+check             flat, into   flat, tiles'   flat,          top on views  tile alone  finder alone
+                  partitions   fanout         finder's
+                                              fanout
+================  ===========  =============  =============  ============  ==========  ============
+setup SS          487.4        582.2          977.1          487.5         582.2       977.1
+hold SS           58.5         101.9          67.1           58.5          101.9       67.1
+hold FF           22.4         40.9           24.0           22.4          40.9        24.0
+================  ===========  =============  =============  ============  ==========  ============
+
+The columns of the top on the views and of each level alone read the flow's
+own reports. On the same layout the sign-off command reads setup and hold of
++54.0 and +9.0 ps in the tile, +38.2 and +10.2 ps in the finder and +12.0 and
++8.0 ps at the top.
 
 Clocks and resets
 -----------------

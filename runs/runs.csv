@@ -96,3 +96,9 @@ signoff-16,2026-12-26,1a988dc,laredo_gcb,signoff,22.7,0.0,,0,,,22863,folded cand
 signoff-17,2026-12-26,7266cd3,gcb_tile,signoff,54.5,0.0,6.5,,0,3042.4,20311,folded candidate from a fresh clone; DEF byte for byte that of signoff-16; SIGNOFF PASS (28 checks)
 signoff-17,2026-12-26,7266cd3,gcb_finder,signoff,56.9,0.0,8.2,,0,3485.1,21099,folded candidate from a fresh clone; DEF byte for byte that of signoff-16; SIGNOFF PASS (28 checks)
 signoff-17,2026-12-26,7266cd3,laredo_gcb,signoff,22.7,0.0,7.9,0,0,,22863,clean make signoff of release 1.1; SIGNOFF PASS (29 checks); power 384.6 mW; drop 1.58%; chip hold buffers 3905; own checks pass but arrival
+signoff-18,2026-12-27,0206f77,gcb_tile,signoff,54.0,0.0,9.0,,0,3021.4,20171,mbist_en timed; fresh worktree with an empty build; run without --record; SIGNOFF FAIL on record alone (28 checks pass); 545 hold buffers; power 84.6 mW
+signoff-18,2026-12-27,0206f77,gcb_finder,signoff,38.2,0.0,10.2,,0,3463.2,21359,mbist_en timed; fresh worktree with an empty build; run without --record; SIGNOFF FAIL on record alone (28 checks pass); 244 hold buffers; power 30.6 mW
+signoff-18,2026-12-27,0206f77,laredo_gcb,signoff,12.0,0.0,8.0,2,0,,22425,mbist_en timed; run without --record; SIGNOFF FAIL on record and levels alone (28 checks pass); power 383.8 mW; drop 1.40%; 1155 hold buffers; chip 3579; flat +1.9 / +5.0
+signoff-19,2026-12-27,3dfe66a,gcb_tile,signoff,54.0,0.0,9.0,,0,3021.4,20171,clean make signoff of release 1.2 from a fresh clone; DEF byte for byte that of signoff-18; SIGNOFF PASS (28 checks); power 84.6 mW; drop 0.61%
+signoff-19,2026-12-27,3dfe66a,gcb_finder,signoff,38.2,0.0,10.2,,0,3463.2,21359,clean make signoff of release 1.2 from a fresh clone; DEF byte for byte that of signoff-18; SIGNOFF PASS (28 checks); power 30.6 mW; drop 0.85%
+signoff-19,2026-12-27,3dfe66a,laredo_gcb,signoff,12.0,0.0,8.0,2,0,,22425,clean make signoff of release 1.2; SIGNOFF PASS (29 checks); power 383.8 mW; drop 1.40%; chip hold buffers 3579; flat +1.9 / +5.0; own checks pass but arrival
