@@ -1,5 +1,5 @@
 Hit arrival window
-=================
+==================
 
 The specification holds one event per 624 cycles when each event's hits
 arrive within 550 cycles. The bench's ``arrival`` run (eight 256-hit events,
@@ -79,15 +79,16 @@ passed there with no register stage. That bound gave wrong results in the
 ``workload`` run, so it is optimistic as well.
 
 The three levers together still stall at 550 cycles, and each design would
-cost registers at the crossing of the channels (the crossbar's queues) or
-new wires to the distributor. The target is left open with the largest
-window that holds, 511 cycles, and the lowest tile edge rate of the sign-off
+cost registers at the crossing of the channels (the crossbar's queues) or new
+wires to the distributor. The target is left open with the largest window that
+holds with the default seed, 511 cycles (over seeds 1 to 1000 it is 320
+cycles, runs/release_1_2.rst), and the lowest tile edge rate of the sign-off
 bench, 0.8424 edges a cycle, both unchanged. What limits it is the finder's
-first round and the tiles' single edge a cycle against bursts of lists. A
-walk at one hit a cycle would bring the first round about 12 cycles earlier,
-since later rounds are bound by their 14 tests and not by the walk, and still
-leave the slowest tails (66 to 113 cycles) over the time they would have. A
-fix needs both a shorter find and a gather tail that does not grow with the
+first round and the tiles' single edge a cycle against bursts of lists. A walk
+at one hit a cycle would bring the first round about 12 cycles earlier, since
+later rounds are bound by their 14 tests and not by the walk, and still leave
+the slowest tails (66 to 113 cycles) over the time they would have. A fix
+needs both a shorter find and a gather tail that does not grow with the
 bursts, which is a change to the plan (Data flow and units), not to one unit.
 
 Stall counts do not fall steadily with the window (the edge pool of 26 passes
