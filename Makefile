@@ -14,6 +14,9 @@ all: $(addprefix synth-,$(LEVELS))
 # the multicycle path of the memory-test enable, checked by simulation
 include mk/mbist_mcp.mk
 
+# the second bench of the top
+include mk/commit_carry.mk
+
 # hand-off files and their checks
 include mk/testmap.mk
 
@@ -347,7 +350,7 @@ SIGNOFF_TOP_JOBS ?= 8
 # each level's figures go to runs/signoff.csv
 SIGNOFF_FLAGS ?= --record
 # checks that need no report of the sign-off command run beside it, those that read its reports after it
-BESIDE_CHECKS := check-floorplan check-names mbist-mcp scan-sim mbist-sim xcheck arrival
+BESIDE_CHECKS := check-floorplan check-names mbist-mcp commit-carry scan-sim mbist-sim xcheck arrival
 REPORT_CHECKS := check-targets flat-timing
 own_check = $(MAKE) --no-print-directory $1 VIEW_STAGE=8_finish CHECK_REPORTS=$(SIGNOFF_DIR) \
   FLAT_TOP_SPEF=$$([ -f $(BUILD)/laredo_gcb/8_finish.spef ] || echo $(SIGNOFF_DIR)/laredo_gcb/parasitics/SS.spef) \
@@ -386,7 +389,7 @@ signoff:
 # every level, each into a folder of its own so that the runs may go side by side, the partitions on their placed
 # layout and the top, which CI does not place, on its netlist with the partitions' views
 CI_TARGETS ?= lint bench synth-gcb_tile equiv-gcb_tile counts ci-place-gcb_tile ci-early check-floorplan check-names \
-  check-names-selftest mbist-mcp mbist-mcp-selftest arrival-held
+  check-names-selftest mbist-mcp mbist-mcp-selftest commit-carry arrival-held
 SIGNOFF = signoff
 EARLY_DIR := $(BUILD)/signoff-early
 early_input = $(if $(filter laredo_gcb,$1),$(BUILD)/$1/1_synth.v,$(BUILD)/$1/5_place.odb)

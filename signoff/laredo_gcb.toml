@@ -69,6 +69,27 @@ model = ["rtl/models/gcb_fault_pkg.sv", "rtl/models/fakeram7_256x32.sv"]
 name = "fakeram7_64x28"
 model = ["rtl/models/gcb_fault_pkg.sv", "rtl/models/fakeram7_64x28.sv"]
 
+# A second bench of the top for two rules that the runs of the design's bench do not reach: the table of an
+# event whose first hit comes after the COMMIT write's acknowledge, and the carry of the 32-bit counters.
+[[extra_bench]]
+top = "gcb_commit_carry_tb"
+files = ["tb/gcb_tb_model_pkg.sv", "tb/gcb_commit_carry_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=commit", "+test=carry"]
+
+# one-line faults that the design's bench lets pass, each caught by a run of the second bench (make commit-carry)
+[[fault]]
+name = "commit_behind_loading_event"
+patch = "tests/faults/commit_behind_loading_event.patch"
+command = "make commit-carry"
+says = "FAIL commit-carry commit"
+
+[[fault]]
+name = "counter_upper_half_down"
+patch = "tests/faults/counter_upper_half_down.patch"
+command = "make commit-carry"
+says = "FAIL commit-carry carry"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
