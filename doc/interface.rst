@@ -107,10 +107,13 @@ Control bits
   Writing 1 asks for the shadow weights to take effect. The bit reads 1 until
   the tiles have taken the table, then 0. Writing 0 has no effect. An event
   uses the new table exactly when its first hit is accepted at ``hit_data``
-  after the bit was set. Shadow weights written while ``COMMIT`` reads 1 may
-  or may not be in the table being taken: write the weights, then set
-  ``COMMIT``, then wait for it to read 0 before writing the next table. After
-  a core reset or a memory test the tiles' table is 0 until the next commit.
+  after the bit was set. The core sets the bit before it acknowledges the
+  write, so an event whose first hit is accepted after ``reg_ack`` of that
+  write rose uses the new table. Shadow weights written while ``COMMIT``
+  reads 1 may or may not be in the table being taken: write the weights, then
+  set ``COMMIT``, then wait for it to read 0 before writing the next table.
+  After a core reset or a memory test the tiles' table is 0 until the next
+  commit.
 
 ``MBIST_START``
   Writing 1 asks for a memory test. It reads 1 until the test has begun. A

@@ -30,6 +30,9 @@ tile unit bench, ``+violate``   a crossbar model that breaks the free-slot rule 
                                 a folder without reports
 ``make flat-timing``            the routed top without its parasitics file        the run failed on
                                                                                   the missing file
+``make commit-carry``           the RTL with each fault of ``tests/faults``       ``commit`` and
+                                (runs/commit_carry.rst)                           ``carry`` failed,
+                                                                                  one each
 ==============================  ================================================  =================
 
 On the finished levels (flow of baeabd9), with the sign-off command's reports
