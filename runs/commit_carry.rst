@@ -68,5 +68,40 @@ run          cycles     result
 
 Both runs also passed in the four-state simulator, and ``commit`` on seeds 1
 to 60 and ``carry`` on seeds 1 to 12 in the compiled one, on the same tree.
-The sign-off command's gate-level simulation and full run of the top were
-not run with the new configuration.
+
+CI on a fresh clone of commit 08f08f7 with an empty home folder passed all
+13 of its steps in 13 min 46 s, ``commit-carry`` and the function run with
+``faults`` among them.
+
+Full sign-off
+-------------
+
+signoff-20: ``make signoff SIGNOFF_JOBS=7 SIGNOFF_TOP_JOBS=14
+SIGNOFF_FLAGS=`` from a fresh clone of commit 08f08f7 with an empty build
+folder (65 min), without ``--record``, so that the record check compares each
+level's figures with release 1.2's in runs/signoff.csv:
+
+::
+
+    SIGNOFF PASS gcb_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS gcb_finder: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS laredo_gcb: 31 passed; not applicable: frozen, antenna, rebuilt
+    pass check-floorplan
+    pass check-names
+    pass mbist-mcp
+    pass commit-carry
+    pass scan-sim
+    pass mbist-sim
+    pass xcheck
+    FAIL arrival
+    pass check-targets
+    pass flat-timing
+
+The top's run includes ``faults`` (2 of 2, both printed their run's failure)
+and ``record`` (19 of 19). Its gate-level simulation passed 24 of 24 items,
+the twelve runs of the design's bench on both netlists; it does not run the
+second bench. The figures equal release 1.2's: setup +54.0, +38.2 and +12.0
+ps and hold +9.0, +10.2 and +8.0 ps for the tile, the finder and the top,
+383.8 mW, drop 1.40% at the top, flat +1.9 / +5.0 ps. ``arrival`` fails as
+the listed miss: at 550 cycles all 1000 seeds hold off a hit, in up to 576
+cycles.

@@ -103,3 +103,6 @@ signoff-19,2026-12-27,3dfe66a,gcb_tile,signoff,54.0,0.0,9.0,,0,3021.4,20171,clea
 signoff-19,2026-12-27,3dfe66a,gcb_finder,signoff,38.2,0.0,10.2,,0,3463.2,21359,clean make signoff of release 1.2 from a fresh clone; DEF byte for byte that of signoff-18; SIGNOFF PASS (28 checks); power 30.6 mW; drop 0.85%
 signoff-19,2026-12-27,3dfe66a,laredo_gcb,signoff,12.0,0.0,8.0,2,0,,22425,clean make signoff of release 1.2; SIGNOFF PASS (29 checks); power 383.8 mW; drop 1.40%; chip hold buffers 3579; flat +1.9 / +5.0; own checks pass but arrival
 function-1,2026-12-27,08f08f7,laredo_gcb,function,,,,,,,,lock design bench coverage mutants faults of the top pass; both project faults caught by make commit-carry; mutants 30/30 and 19/20; lines 99.934% branches 99.302% with the second bench
+signoff-20,2026-12-27,08f08f7,gcb_tile,signoff,54.0,0.0,9.0,,0,,20171,clean make signoff from a fresh clone without --record; release 1.2's RTL and layout inputs; SIGNOFF PASS (29 checks) with the record check within 2%; power 84.6 mW; drop 0.61%
+signoff-20,2026-12-27,08f08f7,gcb_finder,signoff,38.2,0.0,10.2,,0,,21359,clean make signoff from a fresh clone without --record; SIGNOFF PASS (29 checks) with the record check within 2%; power 30.6 mW; drop 0.85%
+signoff-20,2026-12-27,08f08f7,laredo_gcb,signoff,12.0,0.0,8.0,,0,,22425,clean make signoff without --record; SIGNOFF PASS (31 checks with faults and record); power 383.8 mW; drop 1.40%; flat +1.9 / +5.0; own checks with commit-carry pass but arrival
